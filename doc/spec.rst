@@ -1,0 +1,411 @@
+Addax-MEP specification
+=======================
+
+Addax-MEP is the multipath echo profiler of one antenna input of a four-antenna
+ATSC field-strength analyzer. It captures the demodulator's symbol stream,
+correlates segments against their reference over 512 lags, accumulates a
+complex delay profile per field, extracts up to 32 echoes per field by matching
+pursuit, tracks the echoes from field to field with their Doppler, keeps a
+32-field history for software, and sends one record per echo east on a chain
+that also carries the records of the copies to its west. It is hardened as a
+macro in IHP SG13G2 at 125 MHz, and the chip abuts four copies in a row.
+
+Ports, registers and the behaviour seen at them are given in the interface
+manual (Addax-MEP interface, all sections). This document gives the
+arithmetic, the units, the floorplan and the clocking.
+
+Levels
+------
+
+============ ============ =====================================================
+level        top module   contents
+============ ============ =====================================================
+``addax_mep`` ``addax_mep`` the macro, flat, with its ten SRAMs
+``addax_pair`` ``addax_pair`` two hardened copies ``u_west`` and ``u_east``, abutted
+                          west to east, with port buffers and a supply grid
+============ ============ =====================================================
+
+The pair proves that two copies connect by abutment alone and close timing
+from the macro's Liberty models. Chain and timebase outputs of ``u_west`` drive
+the same-named inputs of ``u_east`` directly.
+
+Clocks, modes and resets
+------------------------
+
+========== ========= ======================== ==========
+clock      port      ``func``                 ``shift``
+========== ========= ======================== ==========
+``clk``     ``clk``     8.0 ns (125 MHz)          20.0 ns
+``axi_clk`` ``axi_clk`` 16.0 ns, asynchronous     20.0 ns
+========== ========= ======================== ==========
+
+Uncertainty is 0.24 ns for setup and 0.05 ns for hold on both clocks in both
+modes. Setup is signed off at the slow corner (1.08 V, 125 C), hold at the
+slow and the fast corner. In ``func`` the inputs ``scan_en`` and ``test_mode``
+are 0, in ``shift`` both are 1.
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
+Both are active low, asserted asynchronously and released through a
+two-stage reset synchronizer of their own clock. ``test_mode`` bypasses the
+synchronizers. Each reset is also synchronized into the other clock domain,
+where it acts as a synchronous clear of that domain's end of the register
+handshake only. No flip-flop of one domain is cleared asynchronously by the
+other domain's reset.
+
+Each reset must stay asserted for at least 8 periods of ``axi_clk``
+(128 ns, 16 periods of ``clk``) with both clocks running. That covers the
+reset synchronizer (2 cycles), the other domain's reset synchronizer
+(2 cycles of the slower clock) and one round trip of the register handshake
+(4 synchronizer stages), with margin.
+
+Number formats
+--------------
+
+Samples ``st_i`` and ``st_q`` are signed Q1.11 (two's complement, 12 bits,
+value ``code / 2048``). The slicer decision ``d`` (3 bits, unsigned) maps to
+the reference level ``2 d - 7``, so codes 0 to 7 give -7, -5, -3, -1, 1, 3, 5
+and 7.
+
+Every narrowing rounds half up and saturates. For a signed integer ``x`` and
+``n`` > 0 fractional bits to remove::
+
+    rhu(x, n) = floor((x + 2**(n-1)) / 2**n)
+
+and ``satW(v)`` limits ``v`` to the range of a W-bit signed number
+(``satuW`` to an unsigned one). All divisions below are floor divisions.
+
+Delay is kept in sixteenths of a symbol. Lag index ``L`` (0 to 511) is the
+delay ``L - 43`` symbols, so lags cover -43 to +468 symbols (-4.0 to +43.5 us
+at 10.762 MHz).
+
+Capture and ring
+----------------
+
+A stream word is taken on each ``clk`` edge with ``st_valid`` high. Symbols
+are numbered by capture order. A symbol with ``st_seg_sync`` high starts a
+segment of 832 symbols. If ``st_field_sync`` is high too, that segment is
+segment 0 of a new field, and ``st_field_odd`` of that word is the field's
+parity. The segments of a field are numbered ``m`` = 0, 1, ... in order of
+their start.
+
+The ring keeps the last 3,072 symbols in six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+banks. Symbol ``a`` (mod 3,072) lies in bank ``a mod 6`` at word ``a div 6``.
+A ring word holds ``{2'b00, field_odd, field_sync, seg_sync, decision[2:0],
+q[11:0], i[11:0]}`` (bit 0 first). Consecutive symbols lie in consecutive
+banks, so the two read streams of a pass (window feed and reference) meet in
+one bank at most once in six cycles. Each bank has two ports: the window feed
+takes port A and the data-segment reference port B. A capture write waits in
+a two-entry buffer for a free port of its bank and never waits more than one
+cycle.
+
+Reference
+---------
+
+In a data segment (``m`` > 0) the reference is ``r(n) = 2 d(s + n) - 7`` for
+the segment's symbols ``n`` = 0 to 831, read from the ring.
+
+In a field sync segment (``m`` = 0) the reference is generated:
+
+============== ================================================
+``n``          ``r(n)``
+============== ================================================
+0 to 3         0 (segment sync, not used)
+4 to 514       PN511 bit ``k = n - 4``: +5 for 1, -5 for 0
+515 to 577     PN63 bit ``k = n - 515``
+578 to 640     PN63 bit ``k = n - 578``, inverted when the field's parity is 1
+641 to 703     PN63 bit ``k = n - 641``
+704 to 831     0
+============== ================================================
+
+The sequences come from Fibonacci shift registers that output their most
+significant bit and shift left, with the new bit at bit 0:
+
+======== ======= ========================================= ============
+sequence width   new bit                                    start state
+======== ======= ========================================= ============
+PN511    9       ``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` ``9'b010000000``
+PN63     6       ``s[5] ^ s[0]``                            ``6'b100111``
+======== ======= ========================================= ============
+
+Bit ``k`` of a sequence is the output after ``k`` shifts from the start state
+(bit 0 is the start state's most significant bit).
+
+Correlation and scheduling
+--------------------------
+
+The correlation of the segment that starts at symbol ``s``, at lag ``L``, is::
+
+    C(L) = sum over n = 0..831 of x(s + n + L - 43) * r(n)
+
+computed separately for the I and Q parts of ``x``. Each lane keeps two exact
+25-bit signed accumulators (``2047 * 7 * 832`` < 2\ :sup:`24`).
+
+One pass computes ``LANES`` consecutive lags. A segment takes
+``P = ceil(512 / LANES)`` passes of 832 cycles each. Lanes whose lag would
+exceed 511 in the last pass are masked and write nothing.
+
+=========== ==== ==== ============= =====================
+``LANES``   P    K    cycles a segment  segments correlated
+=========== ==== ==== ============= =====================
+64          8    1    6,656          every one
+47 to 64    9-11 1    up to 9,152    every one
+24 to 46    12-22 2   up to 18,304   every second
+16 to 23    23-32 3   up to 26,624   every third
+=========== ==== ==== ============= =====================
+
+``K = ceil(832 P / 9,660)``. Segment ``m`` of a field is correlated when
+``m mod K = 0`` and ``m + K <= 313``. The second condition keeps a field's
+last correlated segment from running into the next field's field sync
+segment, which at ``K`` > 1 would otherwise follow it directly and overrun the
+ring (at 16 lanes, from lag 224 up). The reference model applies the same rule.
+
+A pass starts once every symbol that it reads is in the ring: the segment's
+symbols ``s`` to ``s + 831`` for the reference and ``s + L0 - 43`` to
+``s + 831 + L0 + LANES - 44`` for the samples, where ``L0`` is the pass's
+first lag. The window is a shift register of ``LANES`` samples that moves
+one lane a cycle and takes one ring read a cycle. At pass cycle ``n`` = ``LANES``
+the window holds exactly the next pass's starting samples, and a snapshot
+into the shadow window lets that pass start with no fill. The first pass of a
+segment fills the window in ``LANES`` cycles before it starts. Segments are
+correlated in order of their start. At 64 lanes and the nominal rate the passes
+of a segment run back to back, and the bench's figure ``segment_cycles`` (first
+to last accumulate of one segment, counted inclusive) is 6,656.
+
+An overrun occurs when capture writes symbol ``w`` while a scheduled segment
+that starts at ``s`` still has a pass to run and ``w >= s - 43 + 3,072``. It
+sets the sticky status bit and the overrun flag of that segment's field. At
+the nominal rate no overrun occurs at any allowed ``LANES``.
+
+Profile
+-------
+
+Each field owns one of two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks. A
+profile word holds ``{Q[31:0], I[31:0]}`` of one lag. At the end of a pass
+each lane copies its sums into its holding register and starts the next pass
+at once. The holding registers drain as a chain, one lag every two cycles, into
+the profile adder, which reads the lag, adds with 32-bit saturation and writes
+it back: ``I = sat32(I + C_I(L))``, likewise Q. The first correlated segment of
+a field writes ``C(L)`` instead of adding.
+
+Capture tags every segment with its field, and each drain writes the bank of
+its segment's field. A field closes when the next accepted field sync is
+captured. A bank passes to the pursuit after the last drain of its closed
+field, and returns when the pursuit ends. A field sync that arrives while the
+other bank is still owned by an earlier field is ignored: that field is skipped
+whole (none of its segments is correlated, it gives no records) and counted in
+``DROPPED_FIELDS``. A field with no correlated segment gives no pursuit.
+
+Pursuit
+-------
+
+The pursuit runs once per closed field, on its bank, for rounds ``e`` = 0 to 31.
+
+1. Peak search. Over the lags ``L`` from ``LAG_LO`` to ``LAG_HI`` (inclusive),
+   with power ``p(L) = I(L)^2 + Q(L)^2`` as a 64-bit unsigned number, the peak
+   is the first lag with the largest power (ties go to the lower lag). If
+   ``LAG_LO > LAG_HI`` there is no peak and the pursuit ends.
+2. Stop. If the peak power is below the 64-bit ``THRESHOLD``, the pursuit ends.
+3. Interpolation. With ``p0`` at the peak and ``pm``, ``pp`` at lags ``L - 1``
+   and ``L + 1`` (read whether or not they lie in the window),
+   ``D = 2 p0 - pm - pp``. The fractional delay in sixteenths is::
+
+       f = floor((16 (pp - pm) + D) / (2 D))
+
+   which lies in -8 to 8. ``f`` = 0 when ``D`` = 0, and at ``L`` = 0 or 511.
+   The echo's delay is ``delay16 = 16 (L - 43) + f``.
+4. Subtraction. With ``I0``, ``Q0`` the peak lag's values, for ``k`` = -4 to 4
+   and ``0 <= L + k <= 511``::
+
+       I(L + k) = sat32(I(L + k) - rhu(I0 * g[f][k], 14))
+
+   likewise Q. ``g[f][k]`` is the raised-cosine pulse (roll-off 0.1152)
+   centred on the echo's delay and normalised to 1 at the peak lag, in signed
+   Q2.14::
+
+       h(t) = sinc(t) cos(0.1152 pi t) / (1 - (0.2304 t)^2)
+       g[f][k] = sat16(rhu_real(16384 h(k - f/16) / h(-f/16)))
+
+   where ``rhu_real(v) = floor(v + 0.5)``. ``g[f][0]`` is 16384, so the peak
+   lag itself becomes 0. The table is generated by ``model/gen_tables.py``,
+   which writes both the model's table and the RTL's.
+5. The echo ``e`` is ``(L, f, delay16, I0, Q0, p0)``.
+
+Tracker
+-------
+
+For each echo the tracker derives:
+
+* amplitude ``amp = satu16(rhu(isqrt(p0), 15))``, with ``isqrt`` the floor of
+  the square root;
+* phase, in units of 2\ :sup:`-16` turn, from a 16-step CORDIC on
+  ``(x, y) = (I0, Q0)`` (35-bit signed arithmetic, ``>>`` arithmetic)::
+
+      if x < 0: x, y, z = -x, -y, 32768  else: z = 0
+      for i in 0..15:
+          if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+          else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+      phase = z mod 65536
+
+  with ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
+  1, 0 (``rhu_real(65536 atan(2^-i) / 2 pi)``).
+
+Pairing. The previous field's table holds up to 32 tracks (delay16, phase,
+track number). Echoes are taken in order of extraction. Echo ``e`` pairs with
+the unclaimed previous track ``j`` of smallest ``|delay16_e - delay16_j|``,
+if that is at most ``TRACK_GATE`` (ties to the lower ``j``), and claims it. A
+paired echo keeps the track's number and gets
+``doppler = (phase_e - phase_j) mod 65536`` as a signed 16-bit number. An
+unpaired echo takes the next track number from an 8-bit counter (0 after reset,
+wrapping) and ``doppler`` = 0. The echoes of the field then form the next
+previous-field table. A skipped field empties the table, so every echo of the
+next field starts a track, because a phase step across two fields would read
+as twice the Doppler.
+
+Doppler is the phase advance per field. With a field of 24.2 ms a step of at
+most half a turn is unambiguous to 20.6 Hz, and
+``Hz = doppler / 65536 / 24.2 ms``.
+
+History
+-------
+
+Fields processed by the tracker are numbered ``t`` = 0, 1, ... after reset.
+Field ``t`` writes all 32 entries of slot ``t mod 32`` of the history (entry
+address ``32 (t mod 32) + e``), with the valid flag cleared for ``e`` at or
+beyond the field's echo count. The field counter ``FIELD_COUNT`` steps once
+before the first write of a field and once after its last, so it is odd while
+a slot is being written and equals ``2 t + 2`` once field ``t`` is complete. A
+history sweep is consistent when ``FIELD_COUNT`` reads the same even value
+before and after it.
+
+History entry (64 bits):
+
+====== ============================================
+bits   field
+====== ============================================
+15:0   amplitude
+29:16  delay16 (signed)
+31:30  0
+47:32  doppler (signed)
+55:48  track number
+56     valid
+57     paired (the track continues from the previous field)
+58     overrun (the field overran the ring)
+59     time valid (the field's stamp follows a loaded second)
+63:60  0
+====== ============================================
+
+Timebase
+--------
+
+``tb_pps_in`` is the chip's GPS pulse-per-second, synchronous to ``clk``. It
+passes to ``tb_pps_out`` through one register with no reset. Let edge ``e_p``
+sample ``tb_pps_in`` high. From the following edge the cycle count restarts so
+that a stream word sampled at edge ``e`` has cycle count ``e - e_p`` (27 bits,
+held at its maximum if no pulse comes). The seconds count steps by one at each
+pulse, or takes ``SECONDS_NEXT`` if software wrote it since the last pulse. The
+time-valid bit is cleared by reset and set by the first pulse that loads
+``SECONDS_NEXT``. After reset the seconds and the cycle count are 0.
+
+A field's stamp is the seconds, the cycle count and the time-valid bit that
+belong to the edge that samples its field sync word. They travel with the
+field to its records, so a pulse between a field's start and its records does
+not change them.
+
+Records
+-------
+
+The tracker emits one record per echo. A record is six 32-bit beats:
+
+==== ========= =================================================================
+beat flags     contents
+==== ========= =================================================================
+0    first     31:28 slot, 27:20 track, 19:15 echo, 14:8 ``t mod 128``,
+               7 time valid, 6 overrun, 5 paired, 4:0 zero
+1              seconds
+2              26:0 cycle count, 31:27 zero
+3              31:16 delay16 (sign-extended), 15:0 amplitude
+4              31:16 doppler, 15:0 phase
+5    last      31 cut (0), 30:0 ``satu31(rhu(p0, 32))``
+==== ========= =================================================================
+
+A record that a merge had to cut ends with a closing beat of its own:
+``last`` set, ``first`` clear, data ``32'h8000_0000``. Bit 31 of a normal last
+beat is 0, so the cut is seen in the beat's data.
+
+The record buffer holds four records. A record that finds it full is dropped
+and counted in ``DROPPED_RECORDS``.
+
+Chain merge
+-----------
+
+Beats pass from ``chain_in`` through an input register at the west edge, a
+merge register at the centre and an output register at the east edge, each
+with a skid buffer so that every ready is registered. An upstream beat reaches
+``chain_out_valid`` three cycles after ``chain_in_valid`` while the copy is
+idle. The merge never splits a record. When an upstream and a local record
+both wait at a record boundary, it takes the one that did not go last.
+
+``chain_out_active`` is high while the copy's core is out of reset. When
+``chain_in_active`` is low while an upstream record is in progress, the merge
+ends that record with the closing beat. After that, and after the copy's own
+reset, it discards upstream beats until one carries ``first``. So a copy whose
+west neighbour kept sending through its reset forwards no tail of a record.
+Every chain and timebase output comes from a register without asynchronous
+reset, so a neighbour never sees an asynchronous edge. While the core is in
+reset ``chain_in_ready`` is low, so the copies to the west hold their records.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as tall as wide at 63% utilization,
+counting cells and macros over the core area less the keep-out. The two-port
+banks measure 685.5 x 219.8 um (0.904 mm\ :sup:`2` for six) and the
+single-port banks 784.5 x 191.3 um (0.600 mm\ :sup:`2` for four). With
+2.0 mm\ :sup:`2` of cells the core is about 5.6 mm\ :sup:`2`, 2.0 mm wide and
+2.8 mm tall. Macros stay unrotated (R0 or MX), and each one's pin edge faces
+its logic.
+
+==================== ============ ===============================================
+band, south to north y (um)       contents
+==================== ============ ===============================================
+ring row 1           20 to 240    two two-port banks, MX, at the west edge and at x = 1,095
+ring logic           240 to 520   capture, ring read registers, scheduler, reference root
+ring rows 2 and 3    520 to 960   two banks R0 back to back with two banks MX
+lanes                960 to 1,900 lane array, window snaking lane to lane
+profile row          1,900 to 2,092 two single-port banks MX, west and east edges
+control              2,092 to 2,588 profile adder, pursuit, tracker, record, merge, registers, AXI
+history row          2,588 to 2,780 two single-port banks R0, west and east edges
+==================== ============ ===============================================
+
+A spine from x = 805 to 1,095 um is free of macros from the south edge to the
+north edge. It carries the stream pins (south), the capture logic, the clock
+trunk and the AXI, clock, reset and scan pins (north). The 200 x 200 um
+south-east keep-out holds the slot's process monitor: it has a hard placement
+blockage and routing blockages on Metal1 to Metal4. Chain and timebase pins
+lie on Metal3 at the same y on the west and east edges, in the lane band,
+where no macro blocks Metal1 to Metal4 between them.
+
+The power grid uses the cells' Metal1 rails, Metal5 straps that cross the
+SRAMs' Metal4 supply pins, and TopMetal1 straps that are the macro's supply
+pins. TopMetal2 is left to the chip, and no signal uses it. Static drop is held
+to 2.0% per rail inside the macro and 1.0% in the pair's grid.
+
+Clocking
+--------
+
+The clock enters at the centre of the north edge and runs down the spine to a
+balanced tree. Insertion delay must stay within 3.0 ns at the slow corner and
+skew within 0.6 ns over every register and the sixteen SRAM clock pins
+(``A_CLK`` and ``B_CLK`` of each two-port bank, ``A_CLK`` of each single-port
+bank). Clock gates stop the lanes' accumulators and window between segments,
+while the holding drain runs on to its end, and stop the pursuit and tracker
+between fields. Clock gates take ``scan_en`` on their test enable.
+
+Scan
+----
+
+Eight chains are stitched by location after the first global placement, shift
+at 50 MHz and differ in length by at most one flip-flop per hundred. A chain
+stays in one clock domain or changes domain only through a lockup latch, and
+no chain ends on a synchronizer's first stage. The SRAMs are not in any chain
+and are held idle in shift.

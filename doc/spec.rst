@@ -144,14 +144,14 @@ One pass computes ``LANES`` consecutive lags. A segment takes
 ``P = ceil(512 / LANES)`` passes of 832 cycles each. Lanes whose lag would
 exceed 511 in the last pass are masked and write nothing.
 
-=========== ==== ==== ============= =====================
-``LANES``   P    K    cycles a segment  segments correlated
-=========== ==== ==== ============= =====================
-64          8    1    6,656          every one
-47 to 64    9-11 1    up to 9,152    every one
-24 to 46    12-22 2   up to 18,304   every second
-16 to 23    23-32 3   up to 26,624   every third
-=========== ==== ==== ============= =====================
+=========== ======== === ================ =====================
+``LANES``   P        K   cycles a segment segments correlated
+=========== ======== === ================ =====================
+64 to 96    6 to 8   1   4,992 to 6,656   every one
+47 to 63    9 to 11  1   up to 9,152      every one
+23 to 46    12 to 23 2   up to 19,136     every second
+16 to 22    24 to 32 3   up to 26,624     every third
+=========== ======== === ================ =====================
 
 ``K = ceil(832 P / 9,660)``. Segment ``m`` of a field is correlated when
 ``m mod K = 0`` and ``m + K <= 313``. The second condition keeps a field's
@@ -171,10 +171,13 @@ correlated in order of their start. At 64 lanes and the nominal rate the passes
 of a segment run back to back, and the bench's figure ``segment_cycles`` (first
 to last accumulate of one segment, counted inclusive) is 6,656.
 
-An overrun occurs when capture writes symbol ``w`` while a scheduled segment
-that starts at ``s`` still has a pass to run and ``w >= s - 43 + 3,072``. It
-sets the sticky status bit and the overrun flag of that segment's field. At
-the nominal rate no overrun occurs at any allowed ``LANES``.
+An overrun occurs when a pass starts after capture has overwritten the
+oldest symbol that the pass reads, ``s + min(0, L0 - 43)``. A pass reads
+the ring faster than capture writes it, so a pass that starts in time also
+ends in time. An overrun sets the sticky status bit and the overrun flag of
+the segment's field, and the pass runs on. At the nominal rate no overrun
+occurs at any allowed ``LANES`` (at 16 lanes the last pass of a segment
+starts about 20 symbols early).
 
 Profile
 -------
@@ -211,7 +214,10 @@ The pursuit runs once per closed field, on its bank, for rounds ``e`` = 0 to 31.
 
        f = floor((16 (pp - pm) + D) / (2 D))
 
-   which lies in -8 to 8. ``f`` = 0 when ``D`` = 0, and at ``L`` = 0 or 511.
+   which lies in -8 to 8 when ``p0`` is the larger of the three. ``f`` = 0
+   when ``D <= 0`` and at ``L`` = 0 or 511. A peak at an edge of the window
+   can have a larger neighbour outside it, and ``f`` is then limited to -8
+   to 8.
    The echo's delay is ``delay16 = 16 (L - 43) + f``.
 4. Subtraction. With ``I0``, ``Q0`` the peak lag's values, for ``k`` = -4 to 4
    and ``0 <= L + k <= 511``::
@@ -270,12 +276,12 @@ History
 
 Fields processed by the tracker are numbered ``t`` = 0, 1, ... after reset.
 Field ``t`` writes all 32 entries of slot ``t mod 32`` of the history (entry
-address ``32 (t mod 32) + e``), with the valid flag cleared for ``e`` at or
-beyond the field's echo count. The field counter ``FIELD_COUNT`` steps once
-before the first write of a field and once after its last, so it is odd while
-a slot is being written and equals ``2 t + 2`` once field ``t`` is complete. A
-history sweep is consistent when ``FIELD_COUNT`` reads the same even value
-before and after it.
+address ``32 (t mod 32) + e``). Entries at or beyond the field's echo count
+are written as 0, so their valid flag is clear. The field counter
+``FIELD_COUNT`` steps once before the first write of a field and once after
+its last, so it is odd while a slot is being written and equals ``2 t + 2``
+once field ``t`` is complete. A history sweep is consistent when
+``FIELD_COUNT`` reads the same even value before and after it.
 
 History entry (64 bits):
 

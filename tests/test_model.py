@@ -1,0 +1,235 @@
+import math
+import pathlib
+import random
+import shutil
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import addax_model as model  # noqa: E402
+import gen_tables  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+CASE_FOLDERS = sorted(p.parent.name for p in CASES.glob("*/config.hex"))
+
+
+def test_rhu_rounds_half_up():
+    assert model.rhu(5, 1) == 3
+    assert model.rhu(-5, 1) == -2
+    assert model.rhu(3, 1) == 2
+    assert model.rhu(-3, 1) == -1
+    assert model.rhu(-6, 2) == -1
+    assert model.rhu(-7, 2) == -2
+    assert model.rhu((1 << 14) * 1234 + (1 << 13), 14) == 1235
+    assert model.rhu(-(1 << 14) * 1234 - (1 << 13), 14) == -1234
+
+
+def test_saturation_limits():
+    assert model.sat(1 << 31, 32) == (1 << 31) - 1
+    assert model.sat(-(1 << 31) - 1, 32) == -(1 << 31)
+    assert model.sat(-(1 << 31), 32) == -(1 << 31)
+    assert model.satu(1 << 16, 16) == 0xFFFF
+    assert model.satu(-1, 16) == 0
+    assert model.satu(rhu_of_largest_power(), 31) == (1 << 31) - 1
+
+
+def rhu_of_largest_power():
+    return model.rhu(2 * (1 << 31) ** 2, 32)
+
+
+def test_isqrt_is_exact_floor():
+    generator = random.Random(5)
+    values = [0, 1, 2, 3, 4, (1 << 63) - 1, 1 << 63, 2 * (1 << 31) ** 2]
+    values += [generator.getrandbits(64) for _ in range(2000)]
+    for value in values:
+        root = model.isqrt(value)
+        assert root * root <= value < (root + 1) * (root + 1)
+
+
+def phase_error(x, y):
+    expected = math.atan2(y, x) / (2 * math.pi) * 65536
+    return abs((model.cordic_phase(x, y) - expected + 32768) % 65536 - 32768)
+
+
+def test_cordic_against_atan2():
+    generator = random.Random(7)
+    corners = [(1 << 31) - 1, -(1 << 31)]
+    large = [(x, y) for x in corners for y in corners]
+    large += [(generator.randint(-(1 << 31), (1 << 31) - 1),
+               generator.randint(-(1 << 31), (1 << 31) - 1)) for _ in range(5000)]
+    assert max(phase_error(x, y) for x, y in large) <= 4
+
+    # the shifts lose the last steps on small vectors
+    small = [(1000, 0), (-1000, 0), (0, 1000), (0, -1000), (-1000, -1), (-600, 800)]
+    assert max(phase_error(x, y) for x, y in small) <= 16
+
+
+def test_interpolation_divides_with_floor():
+    # 16 * (50 - 90) + 60 = -580, and -580 / 120 = -4.83
+    assert model.interpolate(100, 100, 90, 50) == -5
+    assert model.interpolate(100, 100, 50, 90) == 5
+    assert model.interpolate(100, 100, 100, 100) == 0
+    assert model.interpolate(0, 100, 0, 90) == 0
+    assert model.interpolate(511, 100, 90, 0) == 0
+    assert model.interpolate(200, 100, 100, 0) == -8
+    assert model.interpolate(200, 100, 0, 100) == 8
+
+
+def test_interpolation_limits_larger_neighbour():
+    assert model.interpolate(30, 100, 150, 0) == -8
+    assert model.interpolate(30, 100, 0, 150) == 8
+    assert model.interpolate(30, 100, 150, 100) == 0
+
+
+def test_peak_ties_go_to_lower_lag():
+    profile_i = [0] * model.LAGS
+    profile_q = [0] * model.LAGS
+    profile_i[300], profile_q[300] = 3, 4
+    profile_i[200], profile_q[200] = -4, 3
+    profile_i[100], profile_q[100] = 0, -5
+    echoes = model.pursuit(profile_i, profile_q, 0, 511, 1)
+    assert [echo.lag for echo in echoes] == [100, 200, 300]
+    window = model.pursuit(profile_i, profile_q, 150, 511, 1)
+    assert [echo.lag for echo in window] == [200, 300]
+    assert model.pursuit(profile_i, profile_q, 300, 299, 0) == []
+
+
+def test_threshold_compares_below():
+    profile_i = [0] * model.LAGS
+    profile_q = [0] * model.LAGS
+    profile_i[50] = 1000
+    assert len(model.pursuit(profile_i, profile_q, 0, 511, 1000 * 1000)) == 1
+    assert model.pursuit(profile_i, profile_q, 0, 511, 1000 * 1000 + 1) == []
+
+
+def test_subtraction_clears_peak_and_saturates():
+    largest = (1 << 31) - 1
+    profile_i = [0] * model.LAGS
+    profile_q = [0] * model.LAGS
+    profile_i[10] = largest
+    profile_i[11] = -largest
+    echo = model.pursuit(profile_i, profile_q, 0, 511, 1)[0]
+    assert (echo.lag, echo.fraction, echo.delay16) == (10, 8, 16 * (10 - 43) + 8)
+
+    bank_i = list(profile_i)
+    bank_q = list(profile_q)
+    written = model.subtract_kernel(bank_i, bank_q, 10, 8, largest, 0)
+    assert written == list(range(6, 15))
+    assert bank_i[10] == 0
+    assert bank_i[11] == -(1 << 31)
+    assert bank_i[12] == -model.rhu(largest * -5327, 14)
+
+    edge_i = [7] * model.LAGS
+    edge_q = [0] * model.LAGS
+    assert model.subtract_kernel(edge_i, edge_q, 2, 0, 7, 0) == list(range(0, 7))
+
+
+def test_kernel_rom_matches_table():
+    table = gen_tables.kernel_table()
+    assert gen_tables.read_rom(gen_tables.ROM_PATH) == table
+    assert all(table[(fraction, 0)] == 16384 for fraction in range(-8, 9))
+    assert all(table[(0, tap)] == 0 for tap in range(-4, 5) if tap)
+
+
+def test_pn_sequences_are_maximal_length():
+    assert sum(model.PN511) == 256
+    assert sum(model.PN63) == 32
+    assert model.PN511[0] == 0 and model.PN63[0] == 1
+
+
+def test_segment_schedule_follows_lane_count():
+    assert (model.passes(64), model.segment_step(64)) == (8, 1)
+    assert (model.passes(47), model.segment_step(47)) == (11, 1)
+    assert (model.passes(46), model.segment_step(46)) == (12, 2)
+    assert (model.passes(24), model.segment_step(24)) == (22, 2)
+    assert (model.passes(23), model.segment_step(23)) == (23, 2)
+    assert (model.passes(16), model.segment_step(16)) == (32, 3)
+    assert [m for m in range(313) if model.correlated(m, 16)][-1] == 309
+    assert [m for m in range(313) if model.correlated(m, 24)][-1] == 310
+
+
+def test_correlation_matches_direct_sum():
+    generator = np.random.default_rng(3)
+    samples = generator.integers(-2048, 2048, 3000)
+    reference = generator.integers(-7, 8, model.SEGMENT_SYMBOLS)
+    start = 100
+    result = model.correlate(samples, start, reference)
+    for lag in (0, 1, 42, 43, 300, 511):
+        direct = sum(int(samples[start + n + lag - 43]) * int(reference[n])
+                     for n in range(model.SEGMENT_SYMBOLS))
+        assert result[lag] == direct
+
+
+def test_profile_saturates_at_32_bits():
+    segments = 190
+    words = [model.encode_symbol(0, 0, 3)] * 100
+    for m in range(segments + 1):
+        for n in range(model.SEGMENT_SYMBOLS):
+            field_sync = n == 0 and m in (0, segments)
+            words.append(model.encode_symbol(2047, -2048, 7, n == 0, field_sync))
+    stream = model.decode_stream(words)
+    field = model.split_fields(stream)[0]
+    model.accumulate_field(stream, field, 64)
+    assert len(field.correlated_segments) == segments
+    assert int(field.profile_i[100]) == (1 << 31) - 1
+    assert int(field.profile_q[100]) == -(1 << 31)
+
+
+def test_stream_too_short_is_rejected():
+    words = [model.encode_symbol(0, 0, 3)] * 100
+    for m in range(2):
+        for n in range(model.SEGMENT_SYMBOLS):
+            words.append(model.encode_symbol(1, 1, 3, n == 0, n == 0))
+    with pytest.raises(model.ModelError):
+        model.run(words[:-model.SEGMENT_SYMBOLS + 400], model.Config())
+
+
+def test_records_and_history_layout():
+    echo = model.Echo(lag=40, fraction=-3, delay16=16 * -3 - 3, i=-70000, q=90000,
+                      power=70000 ** 2 + 90000 ** 2)
+    tracker = model.Tracker(track_gate=16)
+    first = tracker.process([echo])[0]
+    second = tracker.process([echo])[0]
+    assert (first.track, first.paired, second.track, second.paired) == (0, False, 0, True)
+    assert second.doppler == 0
+    beats = model.record_beats(second)
+    flags = [(first, last) for first, last, _ in beats]
+    assert flags == [(True, False)] + [(False, False)] * 4 + [(False, True)]
+    assert beats[0][2] == 0 << 20 | 0 << 15 | 1 << 8 | 1 << 5
+    assert beats[3][2] == (-51 & 0xFFFF) << 16 | second.amplitude
+    assert beats[5][2] == model.rhu(echo.power, 32)
+    entry = tracker.history[32]
+    assert entry & 0xFFFF == second.amplitude
+    assert (entry >> 16) & 0x3FFF == -51 & 0x3FFF
+    assert (entry >> 56) & 0xF == 0b0011
+    assert tracker.history[33] == 0
+    assert tracker.field_count == 4
+
+
+def test_skipped_field_empties_tracks():
+    echo = model.Echo(40, 0, -48, 5000, 0, 5000 ** 2)
+    tracker = model.Tracker(track_gate=16)
+    tracker.process([echo])
+    item = tracker.process([echo], contiguous=False)[0]
+    assert (item.track, item.paired) == (1, False)
+
+
+@pytest.mark.parametrize("name", CASE_FOLDERS)
+def test_case_files_match_model(name):
+    _, failures = model.check_case(CASES / name)
+    assert failures == []
+
+
+def test_case_check_fails_on_corrupted_records(tmp_path):
+    assert CASE_FOLDERS, "no case folders found"
+    folder = tmp_path / "case"
+    shutil.copytree(CASES / "workload", folder)
+    lines = (folder / "records.hex").read_text().splitlines()
+    lines[4] = f"{int(lines[4], 16) ^ 1:09x}"
+    (folder / "records.hex").write_text("\n".join(lines) + "\n")
+    _, failures = model.check_case(folder)
+    assert failures == ["records.hex differs"]

@@ -81,3 +81,61 @@ A read of an entry's low word (``0x2000 + 8 e``) latches all 64 bits of
 entry ``e``. A read of a high word (``0x2000 + 8 e + 4``) returns the high half
 of the latch, whatever entry the latch holds, so software reads the low word
 first and the high word next. An entry is never read torn.
+
+Register access
+---------------
+
+The slave takes one transfer at a time. A write is accepted only when AWVALID
+and WVALID are both high, and AWREADY and WREADY then rise together for one
+cycle, one ``axi_clk`` cycle after the valids. ARREADY behaves alike. When a
+write and a read are both valid in one cycle, the write goes first. Every
+access crosses into the ``clk`` domain through a four-phase handshake, so a
+register read or write takes about ten ``axi_clk`` cycles from the address to
+the response. A history read waits behind any tracker write to the same bank.
+
+Counters (``DROPPED_FIELDS``, ``DROPPED_RECORDS``) wrap at 32 bits. An overrun
+that arrives in the same cycle as a write that clears ``STATUS`` bit 0 leaves
+the bit set.
+
+Requests that meet
+------------------
+
+=================================== ============================================================
+resource                            outcome
+=================================== ============================================================
+ring bank, capture write and reads  the window feed (port A) and the data-segment reference
+                                    (port B) never wait; a capture write takes the free port of
+                                    its bank and waits at most one cycle in a two-entry buffer
+profile bank                        owned by one field's drains, then by the pursuit; a bank is
+                                    never shared, and a field sync that finds both banks owned
+                                    is ignored and counted
+history bank, tracker and AXI read  the tracker's write goes first, the read waits a cycle
+history entry read while written    the low-word read latches all 64 bits, so an entry is never
+                                    torn; ``FIELD_COUNT`` tells whether a sweep crossed an update
+chain merge, west and local record  whole records alternate when both wait; a record is never split
+``SECONDS_NEXT`` write and a pulse  a write in the cycle whose edge samples the pulse applies to
+                                    the next pulse
+``STATUS`` clear and an overrun     the overrun wins
+AXI write and read in one cycle     the write goes first
+=================================== ============================================================
+
+Resets
+------
+
+=============== ========================================================================
+reset           behaviour
+=============== ========================================================================
+``rst_n``       clears the ``clk`` domain. ``chain_in_ready``, ``chain_out_active`` and
+                ``chain_out_valid`` fall on the third ``clk`` edge after ``rst_n`` falls
+                and rise again on the fifth edge after it rises. ``tb_pps_out`` keeps
+                passing the pulse. The slave holds AWREADY, WREADY and ARREADY low and
+                answers a transfer it had accepted with SLVERR. Records in progress are lost.
+``axi_rst_n``   clears the ``axi_clk`` domain and, through a synchronizer, the core's end of
+                the register handshake. Register contents and the data path are kept. A
+                register write already taken by the core completes whole.
+=============== ========================================================================
+
+Each reset must be held low for at least 8 ``axi_clk`` periods (128 ns) while
+both clocks run. An access may start in the first ``axi_clk`` cycle after a
+reset ends. It is held off until both ends of the handshake are out of reset
+and then completes normally.

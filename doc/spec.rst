@@ -157,7 +157,7 @@ exceed 511 in the last pass are masked and write nothing.
 ``m mod K = 0`` and ``m + K <= 313``. The second condition keeps a field's
 last correlated segment from running into the next field's field sync
 segment, which at ``K`` > 1 would otherwise follow it directly and overrun the
-ring (at 16 lanes, from lag 224 up). The reference model applies the same rule.
+ring at 16 lanes. The reference model applies the same rule.
 
 A pass starts once every symbol that it reads is in the ring: the segment's
 symbols ``s`` to ``s + 831`` for the reference and ``s + L0 - 43`` to

@@ -1,0 +1,232 @@
+Addax-MEP design review
+=======================
+
+The plan was reviewed before design work began by reviewers who had no part
+in it and who read only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets against the kit's LEF and Liberty
+files and reported each fault with its failing case. No flow or simulation
+was run for the review. The plan was corrected and then reviewed again in the
+same way. Further faults were found while the specification, the reference
+model and the budgets were written.
+
+Bench runs are runs of ``addax_mep_tb`` with the ``+test`` argument shown.
+``make lanes`` runs the bench at 16, 47 and 96 lanes. A status of planned
+means that the test has not yet been run on the design.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Plan review 1, ring overwrite at low lane counts. At 16 lanes the last
+       passes of a segment read reference symbols already overwritten, from
+       22 to 46 lanes the scheduler fell further behind every segment, and at
+       48, 80 and 96 lanes lags above 511 wrapped onto lags 0 to 63.
+     - high
+     - A pass starts when every symbol it reads is in the ring. Segment ``m``
+       is correlated when ``m mod K = 0`` in the scheduler and the model.
+       Lanes past lag 511 are masked. An overrun sets a sticky bit and flags
+       the field.
+     - model tests, ``make lanes``, ``+test=overrun``
+     - model tests pass, rest planned
+   * - Plan review 2, profile bank swapped at field sync. The last data
+       segment of a field, correlated until about 12,200 cycles after the
+       next field sync, was written into the next field's bank.
+     - high
+     - Each segment is tagged with its field and each drain writes its
+       field's bank. A bank passes to the pursuit after its field's last
+       drain. A field sync while both banks are owned is ignored and counted.
+     - every bench run against the model, ``+test=fields``. No test forces an
+       early field sync yet.
+     - planned
+   * - Plan review 3, AXI handshake across a reset of one domain. A core
+       reset alone left an accepted read unanswered, and a register reset
+       alone replayed the last access with reset address and data.
+     - high
+     - Each reset reaches the other domain. The slave holds its ready signals
+       low during a core reset and answers an accepted transfer with SLVERR.
+       Either reset clears both ends of the handshake. The minimum reset
+       length covers its round trip.
+     - ``+test=reset_core``, ``reset_axi``, ``reset_min``
+     - planned
+   * - Plan review 4, a copy in reset and its neighbours. A reset of copy 2
+       in mid-record left copy 3 with a record of the wrong length and
+       cleared the pulse register, so copies 3 and 4 lost every pulse.
+     - high
+     - ``chain_in_active`` and ``chain_out_active`` join the chain. A cut
+       record is closed with a closing beat. The pulse register has no reset.
+       Chain and timebase outputs change only on clock edges.
+     - ``addax_pair_tb``, ``+test=chain``, ``reset_core``
+     - planned
+   * - Plan review 5, lane clock gate stops the drain. Gating the whole lane
+       bank held the last lags of a segment until the next segment.
+     - medium
+     - The gate stops only the accumulators and the window. The holding chain
+       and the profile adder run until the drain ends.
+     - ``+test=workload`` with clock gates, against the model
+     - planned
+   * - Plan review 6, history read torn and unused entries stale. A
+       high-word read after a tracker write paired two fields, and unused
+       entries kept data from 32 fields earlier.
+     - medium
+     - A low-word read latches all 64 bits. The tracker writes all 32 entries
+       of every field. A field counter is readable.
+     - ``+test=axi``
+     - planned
+   * - Plan review 7, profile banks faced away from their logic. About 140
+       nets a bank detoured up to 1.3 mm, twice in each read-modify-write.
+     - medium
+     - The profile banks are MX, pins north, facing the control band.
+     - ``tests/check_floorplan``, placed timing of the profile read path in
+       ``runs/``
+     - planned
+   * - Plan review 8, seconds and cycle count latched apart. A pulse between
+       a field's end and its records stamped the field a second late.
+     - low
+     - The stamp is latched with the field sync word and travels with the
+       field.
+     - ``+test=pps``
+     - planned
+   * - Plan review 9, bands and spine did not fit the macros. Bands of 190 um
+       held macros 191.34 um tall, and the spine could not be 390 um wide.
+     - low
+     - Bands of 192 um, and the spine from x = 805 to 1,095 um.
+     - ``tests/check_floorplan``
+     - planned
+   * - Plan review 10, sixteen SRAM clock pins, not ten. A tree built for ten
+       sinks missed six, both ports of ring row 1 among them.
+     - low
+     - All sixteen pins are found by query and counted.
+     - clock insertion and skew script, which lists every sink
+     - planned
+   * - Plan review 11, lane threshold and throughput figure. 47 lanes fits
+       every segment in 9,152 cycles, and 6,656 cycles holds at 64 lanes
+       only.
+     - low
+     - Threshold corrected to 47. The figure's limit follows 832 ``P``, up
+       to about 72 lanes (specification row 6 below).
+     - ``+test=workload`` (``segment_cycles``), ``make lanes``, model tests
+     - model tests pass, rest planned
+
+Second plan review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Second review 1, tail of a cut record passed on as a record. After a
+       copy's reset in mid-record, it forwarded the remaining beats of its
+       west neighbour's record as a good record.
+     - high
+     - Beats carry a ``first`` flag. After a cut and after the copy's own
+       reset the merge discards west beats until one carries ``first``.
+     - ``+test=chain``, ``reset_core``, ``addax_pair_tb``
+     - planned
+   * - Second review 2, a reset cleared the other, running domain
+       asynchronously. ``s_axi_awready`` could glitch and a register write
+       could be left half done.
+     - high
+     - Each reset is synchronized into the other domain and clears it
+       synchronously. The request data registers on the AXI side have no
+       reset, so a register reset cannot change them while the core samples
+       them.
+     - ``+test=reset_min`` (a reset in each cycle of a transfer),
+       ``reset_core``, ``reset_axi``
+     - planned
+   * - Second review 3, field end at ``K`` > 1. At 16 lanes segment 312 and
+       the next field's segment 0 were correlated back to back, and the
+       second overran the ring.
+     - high
+     - Segment ``m`` is correlated only when ``m mod K = 0`` and
+       ``m + K <= 313``, in the scheduler and in the model.
+     - model tests. No bench field is 313 segments long, so the RTL rule is
+       not covered.
+     - model tests pass, RTL open
+   * - Second review 4, stamps before the first loaded pulse. From reset
+       until the first pulse that loads ``SECONDS_NEXT``, records were
+       stamped wrongly and nothing marked them.
+     - medium
+     - A time-valid bit, cleared by reset and set by the first loading pulse,
+       is latched with each field's stamp and carried in records (beat 0
+       bit 7) and history (bit 59).
+     - ``+test=pps``, ``axi``
+     - planned
+   * - Second review 5, history sweep overlapping the tracker's writes. One
+       step of the field counter could not show that a sweep overlapped the
+       writes of a field.
+     - medium
+     - ``FIELD_COUNT`` steps before the first and after the last write of a
+       field, so it is odd while the slot is written. A sweep is accepted
+       only with the same even value before and after it.
+     - ``+test=axi``
+     - planned
+
+Specification and budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Specification 1, interpolation at a window edge. A peak at an edge of
+       the lag window can have a larger neighbour outside it, so ``D`` can be
+       0 or negative and ``f`` can leave -8 to 8.
+     - medium
+     - ``f`` = 0 when ``D <= 0``, and ``f`` is otherwise limited to -8 to 8.
+     - model tests, ``+test=axi`` (lag window 60 to 330)
+     - model tests pass, RTL planned
+   * - Specification 2, unused history entries undefined. Only their valid
+       flag was given, so a bench could not compare them.
+     - low
+     - Entries at or beyond the field's echo count are written as 0.
+     - ``+test=axi`` (all 1,024 entries against the model)
+     - planned
+   * - Specification 3, lane table boundaries. ``K`` was wrong at the
+       boundaries. 23 lanes needs 23 passes (19,136 cycles), so ``K`` = 2,
+       and 16 to 22 lanes have ``K`` = 3.
+     - low
+     - Table corrected.
+     - model tests
+     - model tests pass
+   * - Specification 4, overrun rule. The first rule flagged an overrun
+       when capture passed ``s - 43 + 3,072`` while a pass of the segment
+       remained, which happens at 16 lanes at the nominal rate.
+     - medium
+     - The overrun is checked when a pass starts, against the oldest symbol
+       that the pass reads.
+     - ``make lanes`` at 16 lanes (no overrun), ``+test=overrun``
+     - planned
+   * - Specification 5, short test fields at 16 lanes. A field of 4 segments
+       correlates segments 0 and 3, and segment 3 runs back to back with the
+       next field's segment 0 and overruns.
+     - low
+     - The test cases use fields of 6 segments.
+     - ``make lanes`` at 16 lanes
+     - planned
+   * - Specification 6, segment figure above about 72 lanes. A pass then
+       needs more new symbols than capture delivers in 832 cycles, so the
+       passes wait and the figure is about 6,300 to 6,400 cycles at 96 lanes,
+       not 832 ``P`` = 4,992. The bench checks 832 ``P``.
+     - low
+     - None yet. The bench check and the figure's rule must follow the
+       capture rate above 72 lanes.
+     - ``make lanes`` at 96 lanes
+     - open

@@ -16,6 +16,7 @@
     "rtl/mep_profile.sv",
     "rtl/mep_correlator.sv",
     "rtl/mep_divider.sv",
+    "rtl/mep_pursuit_multiplier.sv",
     "rtl/mep_pursuit.sv",
     "rtl/mep_isqrt.sv",
     "rtl/mep_cordic.sv",
@@ -30,25 +31,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "axi_clk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "addax_mep_tb",
-    "files": ["tb/addax_mep_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/addax_mep_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/addax_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/addax_mep.sdc"]},
-  "goal": {"figure": "bench_segment_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/addax_mep.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_segment_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -93,6 +93,11 @@ access crosses into the ``clk`` domain through a four-phase handshake, so a
 register read or write takes about ten ``axi_clk`` cycles from the address to
 the response. A history read waits behind any tracker write to the same bank.
 
+``LAG_WINDOW``, ``THRESHOLD_LO`` and ``THRESHOLD_HI`` are taken when a closed
+field passes to the pursuit, so a write takes effect from the next field.
+``TRACK_GATE`` is read for every echo. ``SLOT`` is read when a record is
+formatted.
+
 Counters (``DROPPED_FIELDS``, ``DROPPED_RECORDS``) wrap at 32 bits. An overrun
 that arrives in the same cycle as a write that clears ``STATUS`` bit 0 leaves
 the bit set.

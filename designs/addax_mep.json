@@ -14,6 +14,7 @@
     "rtl/mep_lane.sv",
     "rtl/mep_lanes.sv",
     "rtl/mep_profile.sv",
+    "rtl/mep_corr_sequencer.sv",
     "rtl/mep_correlator.sv",
     "rtl/mep_divider.sv",
     "rtl/mep_pursuit_multiplier.sv",

@@ -171,13 +171,19 @@ correlated in order of their start. At 64 lanes and the nominal rate the passes
 of a segment run back to back, and the bench's figure ``segment_cycles`` (first
 to last accumulate of one segment, counted inclusive) is 6,656.
 
-An overrun occurs when a pass starts after capture has overwritten the
-oldest symbol that the pass reads, ``s + min(0, L0 - 43)``. A pass reads
-the ring faster than capture writes it, so a pass that starts in time also
-ends in time. An overrun sets the sticky status bit and the overrun flag of
-the segment's field, and the pass runs on. At the nominal rate no overrun
-occurs at any allowed ``LANES`` (at 16 lanes the last pass of a segment
-starts about 20 symbols early).
+An overrun occurs when a pass starts after capture has written symbol
+``b + 3,072``, where ``b`` is the first symbol that the pass reads from the
+ring: ``s - 43`` for a segment's first pass (its fill), ``s + L0 - 43`` for
+a later pass of a field sync segment or with ``L0 < 43``, and ``s`` for a
+later pass of a data segment. A pass reads the ring faster than capture
+writes it, so a pass that starts in time also ends in time. Segments chosen
+for correlation wait in a queue of four, and a segment that finds the queue
+full is not correlated. Either event sets the sticky status bit and the
+overrun flag of the segment's field, and the passes run on. With fields of
+313 segments at the nominal rate no overrun occurs at any allowed
+``LANES``: at 16 lanes the last pass of a segment starts about 20 symbols
+early. Shorter fields can place a correlated segment directly before the
+next field sync segment, and at ``K`` > 1 that overruns.
 
 Profile
 -------

@@ -1,0 +1,12 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# place and route, with OpenROAD's commands
+PNR = laypnr
+
+# simulation, four-state
+SIM = poppy sim
+
+# equivalence
+EQUIV = eqcheck

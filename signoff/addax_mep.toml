@@ -26,3 +26,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# clocks, resets and scan ports, and every port in shift; the locked entries above bind the rest
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,36 @@
+include = "signoff/addax_pair.limits.toml"
+design = "designs/addax_pair.json"
+patience = 3
+
+[files]
+synth = "build/addax_pair/synth/synth.v"
+def = "build/addax_pair/pnr/final.def"
+gds = "build/addax_pair/pnr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "addax_mep"
+lef = "build/addax_mep/views/addax_mep.lef"
+gds = "build/addax_mep/pnr/final.gds"
+lib = { slow = "build/addax_mep/views/addax_mep_slow.lib", typical = "build/addax_mep/views/addax_mep_typ.lib", fast = "build/addax_mep/views/addax_mep_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/addax_pair.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/addax_pair.sdc"]
+
+# the pair's ports have no locked budgets; these follow its constraints
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10

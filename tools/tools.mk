@@ -10,3 +10,4 @@ SIM = poppy sim
 
 # equivalence
 EQUIV = eqcheck
+EQUIV_RUN = tools/equiv.sh

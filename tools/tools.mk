@@ -11,3 +11,6 @@ SIM = poppy sim
 # equivalence
 EQUIV = eqcheck
 EQUIV_RUN = tools/equiv.sh
+
+# hooks sourced by the layout scripts at each stage
+PNR_HOOKS = tools/hooks

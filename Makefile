@@ -54,6 +54,48 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(MACRO_RTL) $(MACRO
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt
 
+# equivalence of the last netlist of the layout with the RTL
+EQUIV_DIR ?= build/addax_mep/equiv
+EQUIV_NETLISTS ?= $(addprefix $(MEP_PNR)/,5_route.v 4_cts.v 3_place.v)
+
+.PHONY: equiv
+equiv: $(SYNTH_DIR)/rtl.f
+	$(EQUIV_RUN) top=addax_mep files=$(SYNTH_DIR)/rtl.f netlists="$(EQUIV_NETLISTS)" \
+	  stages=$(SYNTH_DIR)/stages libs="$(SLOW_LIBS)" clocks="clk axi_clk" \
+	  constants="scan_en=0 test_mode=0" removed=scan_out out=$(EQUIV_DIR) threads=$(THREADS) \
+	  $(if $(LANES),parameters=LANES=$(LANES))
+
 FORCE:
 
 -include flow/flow.mk
+
+# model, testbench and sign-off function checks
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: model-test bench lanes ci-function ci-flow ci-equiv ci-early ci-floorplan
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_mep
+	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_pair
+
+lanes:
+	tb/lanes/run.sh
+
+ci-function: bench
+
+# layout through detailed routing, judged by the sign-off command's layout and timing checks
+LAYOUT_CHECKS ?= placement,macros,grid,routing,sdc,constrained,exceptions,slack
+
+ci-flow: $(MEP_PNR)/5_route.odb
+	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout_mep
+
+ci-equiv: equiv
+
+ci-early: $(MEP_PNR)/3_place.odb
+	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep
+
+ci-floorplan: check-floorplan

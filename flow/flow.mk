@@ -1,0 +1,142 @@
+PNR ?= openroad
+PNR_HOOKS ?=
+THREADS ?= 4
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+
+MEP_NETLIST ?= build/addax_mep/synth/synth.v
+MEP_SDC ?= constraints/addax_mep.sdc
+MEP_PNR ?= build/addax_mep/pnr
+MEP_FLOW := flow/mep
+
+# floorplan
+MEP_CORE_UTILIZATION := 63
+MEP_CORE_ASPECT_RATIO := 1.4
+MEP_CORE_MARGIN := 20.16
+MEP_KEEPOUT_SIZE := 200
+MEP_MACRO_HALO := 40
+MEP_SPINE_WIDTH := 290
+
+# scan
+MEP_SCAN_CHAINS := 8
+
+# placement, clock tree and routing
+MEP_PLACE_DENSITY := 0.70
+MEP_HOLD_SLACK_MARGIN := 0.1
+MEP_MIN_ROUTING_LAYER := Metal2
+MEP_MAX_ROUTING_LAYER := Metal5
+
+MEP_ENV = RESULTS_DIR=$(MEP_PNR) NETLIST=$(MEP_NETLIST) SDC_FILE=$(MEP_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+  CORE_UTILIZATION=$(MEP_CORE_UTILIZATION) CORE_ASPECT_RATIO=$(MEP_CORE_ASPECT_RATIO) \
+  CORE_MARGIN=$(MEP_CORE_MARGIN) KEEPOUT_SIZE=$(MEP_KEEPOUT_SIZE) MACRO_HALO=$(MEP_MACRO_HALO) \
+  SPINE_WIDTH=$(MEP_SPINE_WIDTH) SCAN_CHAINS=$(MEP_SCAN_CHAINS) PLACE_DENSITY=$(MEP_PLACE_DENSITY) \
+  HOLD_SLACK_MARGIN=$(MEP_HOLD_SLACK_MARGIN) \
+  MIN_ROUTING_LAYER=$(MEP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MEP_MAX_ROUTING_LAYER)
+
+# the settings are kept in a file that changes only with them, so that an
+# edit elsewhere in this fragment redoes no stage
+$(MEP_PNR)/settings: flow-settings
+	@mkdir -p $(@D)
+	@echo '$(MEP_ENV)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+MEP_SETUP := $(MEP_FLOW)/setup.tcl $(MEP_SDC) $(MEP_PNR)/settings
+
+define mep_stage
+	@mkdir -p $(MEP_PNR)/logs $(MEP_PNR)/reports
+	$(MEP_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(MEP_PNR)/logs/$(1).log $(MEP_FLOW)/$(2).tcl
+endef
+
+$(MEP_PNR)/1_floorplan.odb: $(MEP_NETLIST) $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl)
+	$(call mep_stage,1_floorplan,floorplan)
+
+$(MEP_PNR)/2_pdn.odb: $(MEP_PNR)/1_floorplan.odb $(MEP_SETUP) $(MEP_FLOW)/pdn.tcl
+	$(call mep_stage,2_pdn,pdn)
+
+$(MEP_PNR)/3_place.odb: $(MEP_PNR)/2_pdn.odb $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,place.tcl scan_stitch.tcl pins.tcl)
+	$(call mep_stage,3_place,place)
+
+$(MEP_PNR)/4_cts.odb: $(MEP_PNR)/3_place.odb $(MEP_SETUP) $(MEP_FLOW)/cts.tcl
+	$(call mep_stage,4_cts,cts)
+
+$(MEP_PNR)/5_route.odb: $(MEP_PNR)/4_cts.odb $(MEP_SETUP) $(MEP_FLOW)/route.tcl
+	$(call mep_stage,5_route,route)
+
+# abstract and timing views of the routed macro, one session a corner
+MEP_VIEWS ?= build/addax_mep/views
+
+$(MEP_VIEWS)/addax_mep_%.lib: $(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/views.tcl
+	@mkdir -p $(MEP_VIEWS)
+	$(MEP_ENV) CORNERS=$* VIEWS_DIR=$(MEP_VIEWS) $(PNR) -exit -no_init -threads $(THREADS) \
+	  -log $(MEP_PNR)/logs/6_views_$*.log $(MEP_FLOW)/views.tcl
+
+$(MEP_VIEWS)/addax_mep.lef: $(MEP_VIEWS)/addax_mep_slow.lib
+
+.PHONY: flow-settings
+flow-settings:
+
+.PHONY: mep-floorplan mep-pdn mep-place mep-cts mep-route mep-views check-floorplan layout-picture
+mep-floorplan: $(MEP_PNR)/1_floorplan.odb
+mep-pdn: $(MEP_PNR)/2_pdn.odb
+mep-place: $(MEP_PNR)/3_place.odb
+mep-cts: $(MEP_PNR)/4_cts.odb
+mep-route: $(MEP_PNR)/5_route.odb
+mep-views: $(addprefix $(MEP_VIEWS)/,addax_mep.lef addax_mep_slow.lib addax_mep_typ.lib addax_mep_fast.lib)
+
+# the placed design, and the routed one once it is there
+check-floorplan: $(MEP_PNR)/3_place.odb
+	$(MEP_ENV) DEF_FILE=$(MEP_PNR)/3_place.def $(OPENROAD) tests/check_floorplan.tcl
+	$(if $(wildcard $(MEP_PNR)/5_route.def),$(MEP_ENV) DEF_FILE=$(MEP_PNR)/5_route.def $(OPENROAD) tests/check_floorplan.tcl)
+
+layout-picture: $(MEP_PNR)/3_place.odb
+	DEF_FILE=$(MEP_PNR)/3_place.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) $(MEP_FLOW)/picture.tcl
+
+# the pair: two hardened copies abutted west to east
+PAIR_NETLIST ?= build/addax_pair/synth/synth.v
+PAIR_SDC ?= constraints/addax_pair.sdc
+PAIR_PNR ?= build/addax_pair/pnr
+PAIR_FLOW := flow/pair
+
+# floorplan, on the site and track grids
+PAIR_MARGIN := 40.32
+
+# clock tree and routing
+PAIR_HOLD_SLACK_MARGIN := 0.1
+PAIR_MIN_ROUTING_LAYER := Metal2
+PAIR_MAX_ROUTING_LAYER := Metal5
+
+PAIR_ENV = RESULTS_DIR=$(PAIR_PNR) NETLIST=$(PAIR_NETLIST) SDC_FILE=$(PAIR_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+  VIEWS_DIR=$(MEP_VIEWS) PAIR_MARGIN=$(PAIR_MARGIN) HOLD_SLACK_MARGIN=$(PAIR_HOLD_SLACK_MARGIN) \
+  MIN_ROUTING_LAYER=$(PAIR_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PAIR_MAX_ROUTING_LAYER)
+
+$(PAIR_PNR)/settings: flow-settings
+	@mkdir -p $(@D)
+	@echo '$(PAIR_ENV)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+PAIR_SETUP := $(PAIR_FLOW)/setup.tcl $(PAIR_SDC) $(PAIR_PNR)/settings
+
+define pair_stage
+	@mkdir -p $(PAIR_PNR)/logs $(PAIR_PNR)/reports
+	$(PAIR_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/$(1).log $(PAIR_FLOW)/$(2).tcl
+endef
+
+PAIR_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.lef addax_mep_slow.lib addax_mep_fast.lib)
+
+$(PAIR_PNR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_VIEWS) $(PAIR_SETUP) $(PAIR_FLOW)/floorplan.tcl
+	$(call pair_stage,1_floorplan,floorplan)
+
+$(PAIR_PNR)/2_pdn.odb: $(PAIR_PNR)/1_floorplan.odb $(PAIR_SETUP) $(PAIR_FLOW)/pdn.tcl
+	$(call pair_stage,2_pdn,pdn)
+
+$(PAIR_PNR)/3_place.odb: $(PAIR_PNR)/2_pdn.odb $(PAIR_SETUP) $(PAIR_FLOW)/place.tcl
+	$(call pair_stage,3_place,place)
+
+$(PAIR_PNR)/4_cts.odb: $(PAIR_PNR)/3_place.odb $(PAIR_SETUP) $(PAIR_FLOW)/cts.tcl
+	$(call pair_stage,4_cts,cts)
+
+$(PAIR_PNR)/5_route.odb: $(PAIR_PNR)/4_cts.odb $(PAIR_SETUP) $(PAIR_FLOW)/route.tcl
+	$(call pair_stage,5_route,route)
+
+.PHONY: pair-place pair-route
+pair-place: $(PAIR_PNR)/3_place.odb
+pair-route: $(PAIR_PNR)/5_route.odb

@@ -1,0 +1,25 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 4_cts 1
+
+global_route -congestion_report_file $results/reports/5_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $results/reports/5_congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $results/reports/5_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+check_antennas -report_file $results/reports/5_antennas.rpt
+
+flow_hook route
+save_stage 5_route
+write_def $results/final.def
+
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_stage 5_route

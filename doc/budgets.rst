@@ -79,13 +79,15 @@ LANES   P   832 P      K   K x 9,663.4      margin       use
 23      23  19,136     2   19,327           191          99%
 46      12  9,984      2   19,327           9,343        52%
 47      11  9,152      1   9,663            511          95%
+57      9   7,488      1   9,663            2,175        77%
 64      8   6,656      1   9,663            3,007        69%
 96      6   4,992      1   9,663            4,671        52%
 ======= === ========== === ================ ============ =====
 
-At 64 lanes a pass needs 64 new symbols, which capture delivers in
-64 x 11.6147 = 743 cycles, less than the 832 cycles of a pass, so the passes
-run back to back and the bench figure ``segment_cycles`` is 6,656.
+At the design's 57 lanes a pass needs 57 new symbols, which capture
+delivers in 57 x 11.6147 = 662 cycles, less than the 832 cycles of a pass,
+so the passes run back to back and the bench figure ``segment_cycles`` is
+7,488 (6,656 at 64 lanes).
 
 Above about 72 lanes a pass needs more new symbols than capture delivers in
 832 cycles, so each pass waits for its last symbol. The figure then is about

@@ -7,40 +7,40 @@ The arithmetic behind the values is in the Addax-MEP specification.
 Ports
 -----
 
-================== ===== ===== ========== ==============================================
-port               dir   width clock      function
-================== ===== ===== ========== ==============================================
-``clk``            in    1                core clock, 125 MHz
-``rst_n``          in    1                core reset, active low
-``axi_clk``        in    1                register clock, 62.5 MHz, asynchronous
-``axi_rst_n``      in    1                register reset, active low
-``st_valid``       in    1     clk        a stream word is present
-``st_i``           in    12    clk        in-phase sample, Q1.11
-``st_q``           in    12    clk        quadrature sample, Q1.11
-``st_decision``    in    3     clk        slicer decision code
-``st_seg_sync``    in    1     clk        first symbol of a segment
-``st_field_sync``  in    1     clk        first symbol of a field sync segment
-``st_field_odd``   in    1     clk        field parity, read with ``st_field_sync``
-``chain_in_active`` in   1     clk        west copy is out of reset
-``chain_in_valid`` in    1     clk        west beat present
-``chain_in_data``  in    32    clk        west beat
-``chain_in_first`` in    1     clk        west beat is the first of a record
-``chain_in_last``  in    1     clk        west beat is the last of a record
-``chain_in_ready`` out   1     clk        this copy takes the west beat
-``chain_out_active`` out 1     clk        this copy is out of reset
-``chain_out_valid`` out  1     clk        east beat present
-``chain_out_data`` out   32    clk        east beat
-``chain_out_first`` out  1     clk        east beat is the first of a record
-``chain_out_last`` out   1     clk        east beat is the last of a record
-``chain_out_ready`` in   1     clk        east copy takes the beat
-``tb_pps_in``      in    1     clk        pulse per second from the west
-``tb_pps_out``     out   1     clk        pulse per second to the east, one cycle later
-``s_axi_*``        both        axi_clk    AXI4-Lite slave, 14-bit address, 32-bit data
-``scan_en``        in    1                scan shift enable
-``test_mode``      in    1                test mode, bypasses the reset synchronizers
-``scan_in``        in    8                scan chain inputs
-``scan_out``       out   8                scan chain outputs
-================== ===== ===== ========== ==============================================
+==================== ==== ===== ======= =============================================
+port                 dir  width clock   function
+==================== ==== ===== ======= =============================================
+``clk``              in   1             core clock, 125 MHz
+``rst_n``            in   1             core reset, active low
+``axi_clk``          in   1             register clock, 62.5 MHz, asynchronous
+``axi_rst_n``        in   1             register reset, active low
+``st_valid``         in   1     clk     a stream word is present
+``st_i``             in   12    clk     in-phase sample, Q1.11
+``st_q``             in   12    clk     quadrature sample, Q1.11
+``st_decision``      in   3     clk     slicer decision code
+``st_seg_sync``      in   1     clk     first symbol of a segment
+``st_field_sync``    in   1     clk     first symbol of a field sync segment
+``st_field_odd``     in   1     clk     field parity, read with ``st_field_sync``
+``chain_in_active``  in   1     clk     west copy is out of reset
+``chain_in_valid``   in   1     clk     west beat present
+``chain_in_data``    in   32    clk     west beat
+``chain_in_first``   in   1     clk     west beat is the first of a record
+``chain_in_last``    in   1     clk     west beat is the last of a record
+``chain_in_ready``   out  1     clk     this copy takes the west beat
+``chain_out_active`` out  1     clk     this copy is out of reset
+``chain_out_valid``  out  1     clk     east beat present
+``chain_out_data``   out  32    clk     east beat
+``chain_out_first``  out  1     clk     east beat is the first of a record
+``chain_out_last``   out  1     clk     east beat is the last of a record
+``chain_out_ready``  in   1     clk     east copy takes the beat
+``tb_pps_in``        in   1     clk     pulse per second from the west
+``tb_pps_out``       out  1     clk     pulse per second to the east, one cycle later
+``s_axi_*``          both       axi_clk AXI4-Lite slave, 14-bit address, 32-bit data
+``scan_en``          in   1             scan shift enable
+``test_mode``        in   1             test mode, bypasses the reset synchronizers
+``scan_in``          in   8             scan chain inputs
+``scan_out``         out  8             scan chain outputs
+==================== ==== ===== ======= =============================================
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[13:0]``, ``s_axi_awprot[2:0]``, ``s_axi_wvalid``,
@@ -57,25 +57,25 @@ Registers are 32 bits wide at word addresses. Byte strobes and the protection
 bits are ignored: a write sets the whole register. A read of an unmapped
 address returns 0 and a write to it is ignored, both with OKAY.
 
-======== ================== ==== ============= ==================================================
-address  name               type reset         contents
-======== ================== ==== ============= ==================================================
-0x0000   ``ID``             RO   0x4D455031    block identifier
-0x0004   ``CONFIG``         RO                 7:0 ``LANES``, 15:8 passes ``P``, 23:16 ``K``
-0x0008   ``SLOT``           RW   0             3:0 the copy's slot number, carried in its records
-0x000C   ``LAG_WINDOW``     RW   0x01FF_0000   8:0 ``LAG_LO``, 24:16 ``LAG_HI``
-0x0010   ``THRESHOLD_LO``   RW   0             power threshold, bits 31:0
-0x0014   ``THRESHOLD_HI``   RW   0             power threshold, bits 63:32
-0x0018   ``TRACK_GATE``     RW   16            13:0 pairing gate in sixteenths of a symbol
-0x001C   ``SECONDS_NEXT``   RW   0             seconds taken at the next pulse after a write
-0x0020   ``STATUS``         RO/W1C 0           0 overrun (sticky, write 1 to clear), 1 time valid, 2 seconds load pending
-0x0024   ``FIELD_COUNT``    RO   0             history field counter
-0x0028   ``DROPPED_FIELDS`` RO   0             field syncs ignored because both banks were owned
-0x002C   ``DROPPED_RECORDS`` RO  0             records dropped at a full record buffer
-0x0030   ``SECONDS``        RO   0             seconds count now
-0x0034   ``SEGMENT_CYCLES`` RO   0             15:0 cycles from the first to the last accumulate of the last correlated segment, inclusive
-0x2000   ``HISTORY``        RO                 1,024 entries of 8 bytes, low word first
-======== ================== ==== ============= ==================================================
+======= =================== ====== =========== ===========================================================================================
+address name                type   reset       contents
+======= =================== ====== =========== ===========================================================================================
+0x0000  ``ID``              RO     0x4D455031  block identifier
+0x0004  ``CONFIG``          RO                 7:0 ``LANES``, 15:8 passes ``P``, 23:16 ``K``
+0x0008  ``SLOT``            RW     0           3:0 the copy's slot number, carried in its records
+0x000C  ``LAG_WINDOW``      RW     0x01FF_0000 8:0 ``LAG_LO``, 24:16 ``LAG_HI``
+0x0010  ``THRESHOLD_LO``    RW     0           power threshold, bits 31:0
+0x0014  ``THRESHOLD_HI``    RW     0           power threshold, bits 63:32
+0x0018  ``TRACK_GATE``      RW     16          13:0 pairing gate in sixteenths of a symbol
+0x001C  ``SECONDS_NEXT``    RW     0           seconds taken at the next pulse after a write
+0x0020  ``STATUS``          RO/W1C 0           0 overrun (sticky, write 1 to clear), 1 time valid, 2 seconds load pending
+0x0024  ``FIELD_COUNT``     RO     0           history field counter
+0x0028  ``DROPPED_FIELDS``  RO     0           field syncs ignored because both banks were owned
+0x002C  ``DROPPED_RECORDS`` RO     0           records dropped at a full record buffer
+0x0030  ``SECONDS``         RO     0           seconds count now
+0x0034  ``SEGMENT_CYCLES``  RO     0           15:0 cycles from the first to the last accumulate of the last correlated segment, inclusive
+0x2000  ``HISTORY``         RO                 1,024 entries of 8 bytes, low word first
+======= =================== ====== =========== ===========================================================================================
 
 A read of an entry's low word (``0x2000 + 8 e``) latches all 64 bits of
 entry ``e``. A read of a high word (``0x2000 + 8 e + 4``) returns the high half

@@ -17,13 +17,14 @@ arithmetic, the units, the floorplan and the clocking.
 Levels
 ------
 
-============ ============ =====================================================
-level        top module   contents
-============ ============ =====================================================
-``addax_mep`` ``addax_mep`` the macro, flat, with its ten SRAMs
-``addax_pair`` ``addax_pair`` two hardened copies ``u_west`` and ``u_east``, abutted
-                          west to east, with port buffers and a supply grid
-============ ============ =====================================================
+============== ============== ==================================================
+level          top module     contents
+============== ============== ==================================================
+``addax_mep``  ``addax_mep``  the macro, flat, with its ten SRAMs
+``addax_pair`` ``addax_pair`` two hardened copies ``u_west`` and ``u_east``,
+                              abutted west to east, with port buffers and a
+                              supply grid
+============== ============== ==================================================
 
 The pair proves that two copies connect by abutment alone and close timing
 from the macro's Liberty models. Chain and timebase outputs of ``u_west`` drive
@@ -32,12 +33,12 @@ the same-named inputs of ``u_east`` directly.
 Clocks, modes and resets
 ------------------------
 
-========== ========= ======================== ==========
-clock      port      ``func``                 ``shift``
-========== ========= ======================== ==========
-``clk``     ``clk``     8.0 ns (125 MHz)          20.0 ns
-``axi_clk`` ``axi_clk`` 16.0 ns, asynchronous     20.0 ns
-========== ========= ======================== ==========
+=========== =========== ===================== =========
+clock       port        ``func``              ``shift``
+=========== =========== ===================== =========
+``clk``     ``clk``     8.0 ns (125 MHz)      20.0 ns
+``axi_clk`` ``axi_clk`` 16.0 ns, asynchronous 20.0 ns
+=========== =========== ===================== =========
 
 Uncertainty is 0.24 ns for setup and 0.05 ns for hold on both clocks in both
 modes. Setup is signed off at the slow corner (1.08 V, 125 C), hold at the
@@ -120,12 +121,12 @@ In a field sync segment (``m`` = 0) the reference is generated:
 The sequences come from Fibonacci shift registers that output their most
 significant bit and shift left, with the new bit at bit 0:
 
-======== ======= ========================================= ============
-sequence width   new bit                                    start state
-======== ======= ========================================= ============
-PN511    9       ``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` ``9'b010000000``
-PN63     6       ``s[5] ^ s[0]``                            ``6'b100111``
-======== ======= ========================================= ============
+======== ===== =========================================== ================
+sequence width new bit                                     start state
+======== ===== =========================================== ================
+PN511    9     ``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` ``9'b010000000``
+PN63     6     ``s[5] ^ s[0]``                             ``6'b100111``
+======== ===== =========================================== ================
 
 Bit ``k`` of a sequence is the output after ``k`` shifts from the start state
 (bit 0 is the start state's most significant bit).
@@ -140,7 +141,9 @@ The correlation of the segment that starts at symbol ``s``, at lag ``L``, is::
 computed separately for the I and Q parts of ``x``. Each lane keeps two exact
 25-bit signed accumulators (``2047 * 7 * 832`` < 2\ :sup:`24`).
 
-One pass computes ``LANES`` consecutive lags. A segment takes
+``LANES`` is 57 in this design, chosen at the first full-size placement to
+bring the macro nearest 110,000 placed cells (64 were planned). One pass
+computes ``LANES`` consecutive lags. A segment takes
 ``P = ceil(512 / LANES)`` passes of 832 cycles each. Lanes whose lag would
 exceed 511 in the last pass are masked and write nothing.
 
@@ -167,9 +170,10 @@ one lane a cycle and takes one ring read a cycle. At pass cycle ``n`` = ``LANES`
 the window holds exactly the next pass's starting samples, and a snapshot
 into the shadow window lets that pass start with no fill. The first pass of a
 segment fills the window in ``LANES`` cycles before it starts. Segments are
-correlated in order of their start. At 64 lanes and the nominal rate the passes
-of a segment run back to back, and the bench's figure ``segment_cycles`` (first
-to last accumulate of one segment, counted inclusive) is 6,656.
+correlated in order of their start. Up to about 72 lanes at the nominal rate
+the passes of a segment run back to back, and the bench's figure
+``segment_cycles`` (first to last accumulate of one segment, counted
+inclusive) is ``832 P``: 7,488 at 57 lanes and 6,656 at 64.
 
 An overrun occurs when a pass starts after capture has written symbol
 ``b + 3,072``, where ``b`` is the first symbol that the pass reads from the
@@ -377,17 +381,17 @@ single-port banks 784.5 x 191.3 um (0.600 mm\ :sup:`2` for four). With
 2.8 mm tall. Macros stay unrotated (R0 or MX), and each one's pin edge faces
 its logic.
 
-==================== ============ ===============================================
-band, south to north y (um)       contents
-==================== ============ ===============================================
-ring row 1           20 to 240    two two-port banks, MX, at the west edge and at x = 1,095
-ring logic           240 to 520   capture, ring read registers, scheduler, reference root
-ring rows 2 and 3    520 to 960   two banks R0 back to back with two banks MX
-lanes                960 to 1,900 lane array, window snaking lane to lane
+==================== ============== ==============================================================
+band, south to north y (um)         contents
+==================== ============== ==============================================================
+ring row 1           20 to 240      two two-port banks, MX, at the west edge and at x = 1,095
+ring logic           240 to 520     capture, ring read registers, scheduler, reference root
+ring rows 2 and 3    520 to 960     two banks R0 back to back with two banks MX
+lanes                960 to 1,900   lane array, window snaking lane to lane
 profile row          1,900 to 2,092 two single-port banks MX, west and east edges
 control              2,092 to 2,588 profile adder, pursuit, tracker, record, merge, registers, AXI
 history row          2,588 to 2,780 two single-port banks R0, west and east edges
-==================== ============ ===============================================
+==================== ============== ==============================================================
 
 A spine from x = 805 to 1,095 um is free of macros from the south edge to the
 north edge. It carries the stream pins (south), the capture logic, the clock

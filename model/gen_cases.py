@@ -55,7 +55,8 @@ CASES = [
          threshold=2_000_000_000_000),
 ]
 
-LANE_VARIANTS = (16, 47, 96)
+DESIGN_LANES = 57
+LANE_VARIANTS = (16, 47, 64, 96)
 
 
 # channel
@@ -216,7 +217,7 @@ def generate(case, lanes_list, output):
         result = model.run(words, config)
         elapsed = time.perf_counter() - started
 
-        name = case.name if lanes == 64 else f"{case.name}_l{lanes}"
+        name = case.name if lanes == DESIGN_LANES else f"{case.name}_l{lanes}"
         write_case(output / name, case, lanes, words, paths, result)
 
         per_field = " ".join(str(len(echoes)) for echoes in result.echoes)
@@ -237,7 +238,7 @@ def main():
     for case in CASES:
         if arguments.case and case.name not in arguments.case:
             continue
-        lanes_list = [64] + list(LANE_VARIANTS) if case.name == "workload" else [64]
+        lanes_list = [DESIGN_LANES] + list(LANE_VARIANTS) if case.name == "workload" else [DESIGN_LANES]
         generate(case, lanes_list, output)
 
 

@@ -1,5 +1,5 @@
 module addax_mep #(
-  parameter int LANES = 64
+  parameter int LANES = 57
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -68,7 +68,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=axi",
+      "+test=chain",
+      "+test=fields",
+      "+test=pps",
+      "+test=overrun",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

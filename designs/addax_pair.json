@@ -74,7 +74,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=merge"
+      "+test=merge",
+      "+test=reset_west",
+      "+test=reset_east"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,6 +98,9 @@ field passes to the pursuit, so a write takes effect from the next field.
 ``TRACK_GATE`` is read for every echo. ``SLOT`` is read when a record is
 formatted.
 
+A write to a read-only register is answered with OKAY and changes
+nothing.
+
 Counters (``DROPPED_FIELDS``, ``DROPPED_RECORDS``) wrap at 32 bits. An overrun
 that arrives in the same cycle as a write that clears ``STATUS`` bit 0 leaves
 the bit set.
@@ -137,7 +140,8 @@ reset           behaviour
                 answers a transfer it had accepted with SLVERR. Records in progress are lost.
 ``axi_rst_n``   clears the ``axi_clk`` domain and, through a synchronizer, the core's end of
                 the register handshake. Register contents and the data path are kept. A
-                register write already taken by the core completes whole.
+                register write already taken by the core completes whole. A transfer cut
+                by this reset gets no response.
 =============== ========================================================================
 
 Each reset must be held low for at least 8 ``axi_clk`` periods (128 ns) while

@@ -315,12 +315,14 @@ Timebase
 
 ``tb_pps_in`` is the chip's GPS pulse-per-second, synchronous to ``clk``. It
 passes to ``tb_pps_out`` through one register with no reset. Let edge ``e_p``
-sample ``tb_pps_in`` high. From the following edge the cycle count restarts so
-that a stream word sampled at edge ``e`` has cycle count ``e - e_p`` (27 bits,
+sample ``tb_pps_in`` high. From that edge the cycle count restarts, so that a stream
+word sampled at edge ``e`` has cycle count ``e - e_p`` (a word sampled at
+``e_p`` itself has count 0 and the new seconds) (27 bits,
 held at its maximum if no pulse comes). The seconds count steps by one at each
 pulse, or takes ``SECONDS_NEXT`` if software wrote it since the last pulse. The
 time-valid bit is cleared by reset and set by the first pulse that loads
-``SECONDS_NEXT``. After reset the seconds and the cycle count are 0.
+``SECONDS_NEXT``. After reset the seconds and the cycle count are 0, and the count runs
+from the end of reset until the first pulse.
 
 A field's stamp is the seconds, the cycle count and the time-valid bit that
 belong to the edge that samples its field sync word. They travel with the

@@ -1,0 +1,1351 @@
+`include "mep_stream_driver.sv"
+`include "mep_pps_generator.sv"
+`include "mep_axi_master.sv"
+`include "mep_chain_source.sv"
+`include "mep_chain_sink.sv"
+`include "mep_record_scoreboard.sv"
+
+module addax_mep_tb;
+
+  // register map
+  localparam logic [13:0] ID = 14'h0000;
+  localparam logic [13:0] CONFIG = 14'h0004;
+  localparam logic [13:0] SLOT = 14'h0008;
+  localparam logic [13:0] LAG_WINDOW = 14'h000C;
+  localparam logic [13:0] THRESHOLD_LO = 14'h0010;
+  localparam logic [13:0] THRESHOLD_HI = 14'h0014;
+  localparam logic [13:0] TRACK_GATE = 14'h0018;
+  localparam logic [13:0] SECONDS_NEXT = 14'h001C;
+  localparam logic [13:0] STATUS = 14'h0020;
+  localparam logic [13:0] FIELD_COUNT = 14'h0024;
+  localparam logic [13:0] DROPPED_FIELDS = 14'h0028;
+  localparam logic [13:0] DROPPED_RECORDS = 14'h002C;
+  localparam logic [13:0] SECONDS = 14'h0030;
+  localparam logic [13:0] SEGMENT_CYCLES = 14'h0034;
+  localparam logic [13:0] HISTORY = 14'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h4D45_5031;
+  localparam logic [1:0] OKAY = 2'b00;
+
+  // reset length, 8 register clock periods
+  localparam realtime RESET_MIN_NS = 128.0;
+  localparam int MAX_FIELDS = 256;
+
+  // clocks and resets
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  real  period_ns;
+  real  axi_period_ns;
+  real  axi_phase_ns;
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    if (!$value$plusargs("axi_phase_ns=%f", axi_phase_ns))
+      axi_phase_ns = 5.3;
+    axi_period_ns = 16.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    axi_clk = 1'b0;
+    #(axi_phase_ns);
+    forever #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
+  end
+
+  // device ports
+  logic        st_valid;
+  logic [11:0] st_i;
+  logic [11:0] st_q;
+  logic [2:0]  st_decision;
+  logic        st_seg_sync;
+  logic        st_field_sync;
+  logic        st_field_odd;
+  logic        chain_in_active;
+  logic        chain_in_valid;
+  logic [31:0] chain_in_data;
+  logic        chain_in_first;
+  logic        chain_in_last;
+  logic        chain_in_ready;
+  logic        chain_out_active;
+  logic        chain_out_valid;
+  logic [31:0] chain_out_data;
+  logic        chain_out_first;
+  logic        chain_out_last;
+  logic        chain_out_ready;
+  logic        tb_pps_in;
+  logic        tb_pps_out;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [13:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [13:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = 8'h00;
+
+  addax_mep dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axi_clk          (axi_clk),
+    .axi_rst_n        (axi_rst_n),
+    .st_valid         (st_valid),
+    .st_i             (st_i),
+    .st_q             (st_q),
+    .st_decision      (st_decision),
+    .st_seg_sync      (st_seg_sync),
+    .st_field_sync    (st_field_sync),
+    .st_field_odd     (st_field_odd),
+    .chain_in_active  (chain_in_active),
+    .chain_in_valid   (chain_in_valid),
+    .chain_in_data    (chain_in_data),
+    .chain_in_first   (chain_in_first),
+    .chain_in_last    (chain_in_last),
+    .chain_in_ready   (chain_in_ready),
+    .chain_out_active (chain_out_active),
+    .chain_out_valid  (chain_out_valid),
+    .chain_out_data   (chain_out_data),
+    .chain_out_first  (chain_out_first),
+    .chain_out_last   (chain_out_last),
+    .chain_out_ready  (chain_out_ready),
+    .tb_pps_in        (tb_pps_in),
+    .tb_pps_out       (tb_pps_out),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awprot     (s_axi_awprot),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arprot     (s_axi_arprot),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // bench components
+  mep_stream_driver u_stream (
+    .clk           (clk),
+    .st_valid      (st_valid),
+    .st_i          (st_i),
+    .st_q          (st_q),
+    .st_decision   (st_decision),
+    .st_seg_sync   (st_seg_sync),
+    .st_field_sync (st_field_sync),
+    .st_field_odd  (st_field_odd)
+  );
+
+  mep_pps_generator #(
+    .RETURN_DELAY (1)
+  ) u_pps (
+    .clk        (clk),
+    .pps        (tb_pps_in),
+    .pps_return (tb_pps_out)
+  );
+
+  mep_axi_master u_axi (
+    .axi_clk    (axi_clk),
+    .axi_rst_n  (axi_rst_n),
+    .core_rst_n (rst_n),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awaddr     (s_axi_awaddr),
+    .awprot     (s_axi_awprot),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bresp      (s_axi_bresp),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .araddr     (s_axi_araddr),
+    .arprot     (s_axi_arprot),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp)
+  );
+
+  mep_chain_source u_source (
+    .clk             (clk),
+    .chain_in_active (chain_in_active),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_data   (chain_in_data),
+    .chain_in_first  (chain_in_first),
+    .chain_in_last   (chain_in_last),
+    .chain_in_ready  (chain_in_ready)
+  );
+
+  logic         record_strobe;
+  logic [203:0] record_beats;
+  logic [2:0]   record_length;
+  logic         record_cut;
+
+  mep_chain_sink u_sink (
+    .clk              (clk),
+    .chain_out_active (chain_out_active),
+    .chain_out_valid  (chain_out_valid),
+    .chain_out_data   (chain_out_data),
+    .chain_out_first  (chain_out_first),
+    .chain_out_last   (chain_out_last),
+    .chain_out_ready  (chain_out_ready),
+    .record_strobe    (record_strobe),
+    .record_beats     (record_beats),
+    .record_length    (record_length),
+    .record_cut       (record_cut)
+  );
+
+  mep_record_scoreboard #(
+    .MAX_RECORDS (2048),
+    .MAX_FIELDS  (MAX_FIELDS)
+  ) u_local (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pps           (tb_pps_in),
+    .st_valid      (st_valid),
+    .st_seg_sync   (st_seg_sync),
+    .st_field_sync (st_field_sync),
+    .record_strobe (record_strobe),
+    .record_beats  (record_beats),
+    .record_length (record_length),
+    .record_cut    (record_cut)
+  );
+
+  mep_record_scoreboard #(
+    .MAX_RECORDS (256),
+    .MAX_FIELDS  (4)
+  ) u_upstream (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pps           (tb_pps_in),
+    .st_valid      (st_valid),
+    .st_seg_sync   (st_seg_sync),
+    .st_field_sync (st_field_sync),
+    .record_strobe (record_strobe),
+    .record_beats  (record_beats),
+    .record_length (record_length),
+    .record_cut    (record_cut)
+  );
+
+  // run state
+  string  test;
+  string  case_dir;
+  int     errors;
+  longint edge_index;
+  realtime watchdog_ns;
+  logic [31:0] case_config [0:7];
+  logic [63:0] case_history [0:1023];
+  int     case_symbols;
+  int     case_records;
+  int     case_fields;
+  int     case_lanes;
+  int     case_field_syncs;
+  int     passes;
+  int     segment_step;
+  bit     traffic_run;
+  bit     traffic_busy;
+  int     traffic_count;
+
+  // register model of the read-write registers, by word index
+  logic [31:0] rw_value [2:7];
+  logic [31:0] rw_other [2:7];
+  bit          rw_either [2:7];
+  logic [31:0] rw_mask [2:7];
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL tb: %s", message);
+  endfunction
+
+  // chain ports across a core reset
+  // The chain outputs are cleared through a resynchronized reset, so they may
+  // lag the reset by three rising edges (interface manual, section Resets), and no more.
+  localparam int RESET_OUTPUT_EDGES = 3;
+  int core_low_edges;
+  int core_high_edges;
+  bit chain_quiet;
+
+  always begin
+    @(posedge clk);
+    if (!rst_n)
+      core_low_edges++;
+  end
+
+  always begin
+    @(negedge clk);
+    edge_index++;
+    if (!u_sink.armed) begin
+      core_high_edges = 0;
+      if (rst_n)
+        core_low_edges = 0;
+    end else if (!rst_n) begin
+      core_high_edges = 0;
+      if (!chain_in_ready && !chain_out_active && !chain_out_valid) begin
+        if (!chain_quiet && core_low_edges > RESET_OUTPUT_EDGES)
+          fail($sformatf("chain ports went quiet %0d edges after the core reset began, expected %0d", core_low_edges, RESET_OUTPUT_EDGES));
+        chain_quiet = 1'b1;
+      end else if (chain_quiet) begin
+        fail($sformatf("chain port active again during the core reset at edge %0d", edge_index));
+        chain_quiet = 1'b0;
+      end
+    end else begin
+      if (core_low_edges > 0 && !chain_quiet)
+        fail("chain ports stayed active through a whole core reset");
+      core_low_edges = 0;
+      chain_quiet = 1'b0;
+      core_high_edges++;
+      if (core_high_edges > 8 && chain_out_active !== 1'b1)
+        fail($sformatf("chain_out_active low %0d edges after the core reset ended", core_high_edges));
+    end
+  end
+
+  // a record that must never be forwarded whole
+  always begin
+    @(posedge clk);
+    if (record_strobe && record_length > 0 && record_beats[31:28] == 4'd6 && !record_cut)
+      fail("the tail of an upstream record was forwarded as a record");
+  end
+
+  // pass-through latency, upstream valid to downstream valid
+  bit     measure_latency;
+  longint latency_in_edge;
+  longint latency_out_edge;
+
+  always begin
+    @(negedge clk);
+    if (measure_latency) begin
+      if (chain_in_valid && latency_in_edge < 0)
+        latency_in_edge = edge_index;
+      if (chain_out_valid && latency_out_edge < 0 && latency_in_edge >= 0)
+        latency_out_edge = edge_index;
+    end
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog expired at %0t in test %s", $realtime, test));
+        finish_bench();
+      end
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_axi_cycles(input int count);
+    repeat (count) @(posedge axi_clk);
+  endtask
+
+  // odd delay so that resets and accesses never line up with either clock
+  task automatic skew();
+    #(0.731 + 0.001 * $urandom_range(2000, 0));
+  endtask
+
+  function automatic int ceil_div(input int a, input int b);
+    return (a + b - 1) / b;
+  endfunction
+
+  // case files
+  // $readmemh only warns about a missing or short file, so a sentinel in the last word catches it.
+  task automatic load_case(input string name);
+    case_dir = {"tests/cases/", name};
+    for (int k = 0; k < 8; k++)
+      case_config[k] = '1;
+    $readmemh({case_dir, "/config.hex"}, case_config);
+    if (case_config[7] == '1) begin
+      fail($sformatf("%s/config.hex missing or short", case_dir));
+      finish_bench();
+    end
+    case_symbols = int'(case_config[4]);
+    case_records = int'(case_config[5]);
+    case_fields = int'(case_config[6]);
+    case_lanes = int'(case_config[7]);
+    if (case_symbols > 0)
+      u_stream.words[case_symbols - 1] = '1;
+    u_stream.load({case_dir, "/stream.hex"}, case_symbols);
+    if (case_records > 0)
+      u_local.expected[6 * case_records - 1] = '1;
+    u_local.load({case_dir, "/records.hex"}, case_records);
+    case_history[1023] = '1;
+    $readmemh({case_dir, "/history.hex"}, case_history);
+    if (case_symbols == 0 || u_stream.words[case_symbols - 1] == '1
+        || (case_records > 0 && u_local.expected[6 * case_records - 1] == '1)
+        || case_history[1023] == '1) begin
+      fail($sformatf("%s: stream, records or history file missing or short", case_dir));
+      finish_bench();
+    end
+    case_field_syncs = 0;
+    for (int s = 0; s < case_symbols; s++)
+      if (u_stream.words[s][28] && u_stream.words[s][27])
+        case_field_syncs++;
+    $display("case %s: %0d symbols, %0d field syncs, %0d records, %0d fields with a pursuit, %0d lanes",
+             name, case_symbols, case_field_syncs, case_records, case_fields, case_lanes);
+    watchdog_ns = $realtime + period_ns * (real'(case_symbols) * 14.0 + 400000.0);
+  endtask
+
+  // resets
+  function automatic void rw_reset();
+    rw_value[2] = 32'h0000_0000;
+    rw_value[3] = 32'h01FF_0000;
+    rw_value[4] = 32'h0000_0000;
+    rw_value[5] = 32'h0000_0000;
+    rw_value[6] = 32'h0000_0010;
+    rw_value[7] = 32'h0000_0000;
+    for (int k = 2; k <= 7; k++)
+      rw_either[k] = 1'b0;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    rw_reset();
+  endtask
+
+  // both resets from time 0, released at odd times, then an access in the first cycle
+  task automatic bring_up(input realtime length);
+    #(length);
+    rst_n = 1'b1;
+    skew();
+    skew();
+    axi_rst_n = 1'b1;
+    u_axi.immediate = 1'b1;
+    u_axi.expect_read(ID, ID_VALUE, "ID in the first cycle after reset");
+    u_sink.armed = 1'b1;
+    u_source.set_active(1'b1);
+  endtask
+
+  task automatic check_config_register();
+    logic [31:0] value;
+    int lanes;
+    lanes = (case_lanes > 0) ? case_lanes : 64;
+    passes = ceil_div(512, lanes);
+    segment_step = ceil_div(832 * passes, 9660);
+    value = {8'h00, 8'(segment_step), 8'(passes), 8'(lanes)};
+    u_axi.expect_read(CONFIG, value, "CONFIG");
+  endtask
+
+  task automatic write_check(input logic [13:0] address, input logic [31:0] value);
+    u_axi.write_ok(address, value);
+    u_axi.expect_read(address, value, "read-back");
+    rw_value[address[4:2]] = value;
+    rw_either[address[4:2]] = 1'b0;
+  endtask
+
+  task automatic configure();
+    check_config_register();
+    write_check(LAG_WINDOW, case_config[0]);
+    write_check(THRESHOLD_LO, case_config[1]);
+    write_check(THRESHOLD_HI, case_config[2]);
+    write_check(TRACK_GATE, case_config[3]);
+  endtask
+
+  // read-write registers against the model, settling undecided ones to the value read
+  task automatic check_rw_registers(input string when);
+    logic [31:0] value;
+    for (int k = 2; k <= 7; k++) begin
+      u_axi.read_ok(14'(4 * k), value);
+      if (value !== rw_value[k] && !(rw_either[k] && value === rw_other[k]))
+        fail($sformatf("%s: register %h reads %h, expected %h%s", when, 14'(4 * k), value, rw_value[k],
+                       rw_either[k] ? $sformatf(" or %h", rw_other[k]) : ""));
+      rw_value[k] = value;
+      rw_either[k] = 1'b0;
+    end
+  endtask
+
+  // background traffic of constant reads and unmapped accesses
+  task automatic axi_traffic();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit done;
+    traffic_busy = 1'b1;
+    while (traffic_run) begin
+      case ($urandom_range(3, 0))
+        0: begin
+          u_axi.read(ID, value, resp, done);
+          if (done && resp == OKAY && value !== ID_VALUE)
+            fail($sformatf("background read of ID gave %h", value));
+        end
+        1: begin
+          u_axi.read(14'h0100, value, resp, done);
+          if (done && resp == OKAY && value !== 32'h0)
+            fail($sformatf("background read of an unmapped address gave %h", value));
+        end
+        2: u_axi.write(14'h1FFC, $urandom, resp, done);
+        default: u_axi.read(STATUS, value, resp, done);
+      endcase
+      traffic_count++;
+      wait_axi_cycles($urandom_range(6, 0));
+    end
+    traffic_busy = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_run = 1'b0;
+    while (traffic_busy)
+      @(posedge axi_clk);
+  endtask
+
+  // end of a case: every field processed, then the chain quiet
+  task automatic wait_fields_done(input int fields);
+    logic [31:0] count;
+    count = 0;
+    while (count != 32'(2 * fields)) begin
+      wait_cycles(2000);
+      u_axi.read_ok(FIELD_COUNT, count);
+      if (count > 32'(2 * fields)) begin
+        fail($sformatf("FIELD_COUNT %0d beyond %0d fields", count, fields));
+        break;
+      end
+    end
+    wait_cycles(3000);
+    while (u_sink.beats_taken > 0 && edge_index - u_sink.last_beat_edge < 2000)
+      wait_cycles(500);
+  endtask
+
+  task automatic final_checks(input bit exact);
+    logic [31:0] value;
+    int closed;
+    closed = case_field_syncs - 1;
+    u_axi.expect_read(FIELD_COUNT, 32'(2 * case_fields), "FIELD_COUNT after the last field");
+    u_axi.expect_read(DROPPED_FIELDS, 32'(closed - case_fields), "DROPPED_FIELDS");
+    if (exact) begin
+      u_axi.expect_read(DROPPED_RECORDS, 32'(0), "DROPPED_RECORDS");
+      u_axi.read_ok(STATUS, value);
+      if (value[0])
+        fail("STATUS reports an overrun at the nominal rate");
+      if (u_local.missing() != 0 || u_local.skipped != 0)
+        fail($sformatf("%0d of %0d records missing", u_local.missing() + u_local.skipped, case_records));
+    end else begin
+      u_axi.read_ok(DROPPED_RECORDS, value);
+      if (value != 32'(u_local.skipped + u_local.missing()))
+        fail($sformatf("DROPPED_RECORDS %0d, while %0d expected records did not arrive",
+                       value, u_local.skipped + u_local.missing()));
+    end
+    $display("records: %0d received, %0d skipped, %0d cut, %0d stamps checked",
+             u_local.received, u_local.skipped, u_local.cut_records, u_local.stamps_checked);
+  endtask
+
+  task automatic report_segment_cycles();
+    logic [31:0] value;
+    u_axi.read_ok(SEGMENT_CYCLES, value);
+    $display("FIGURE segment_cycles %0d", value[15:0]);
+    if (value[15:0] != 16'(832 * passes))
+      fail($sformatf("SEGMENT_CYCLES %0d, expected %0d passes of 832 cycles", value[15:0], passes));
+  endtask
+
+  // history entry as the case gives it, with the time-valid bit of its field
+  function automatic logic [63:0] history_expected(input int entry);
+    logic [63:0] value;
+    int slot;
+    int field;
+    slot = entry / 32;
+    field = slot + 32 * ((case_fields - 1 - slot) / 32);
+    value = case_history[entry];
+    if (field < MAX_FIELDS && value[56])
+      value[59] = u_local.stamp_valid(field);
+    return value;
+  endfunction
+
+  // last field that wrote the entry's slot, -1 if none
+  function automatic int history_writer(input int entry, input int fields_done);
+    int slot;
+    slot = entry / 32;
+    if (slot >= fields_done)
+      return -1;
+    return slot + 32 * ((fields_done - 1 - slot) / 32);
+  endfunction
+
+  // sweep of entries, consistent when FIELD_COUNT reads the same even value around it
+  task automatic sweep_history(input int first, input int count, output bit consistent,
+                               output int compared, output int mismatches);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] seen [0:1023];
+    int fields_done;
+    compared = 0;
+    mismatches = 0;
+    u_axi.read_ok(FIELD_COUNT, count_before);
+    for (int e = first; e < first + count; e++) begin
+      u_axi.read_ok(HISTORY + 14'(8 * e), low);
+      u_axi.read_ok(HISTORY + 14'(8 * e + 4), high);
+      seen[e] = {high, low};
+    end
+    u_axi.read_ok(FIELD_COUNT, count_after);
+    consistent = (count_before == count_after) && !count_before[0];
+    if (!consistent)
+      return;
+    fields_done = int'(count_before) / 2;
+    for (int e = first; e < first + count; e++) begin
+      int writer;
+      writer = history_writer(e, fields_done);
+      if (writer < 0 || writer != history_writer(e, case_fields))
+        continue;
+      compared++;
+      if (seen[e] !== history_expected(e)) begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail($sformatf("history entry %0d after %0d fields reads %h, expected %h",
+                         e, fields_done, seen[e], history_expected(e)));
+      end
+    end
+  endtask
+
+  task automatic check_history_latch();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] other;
+    u_axi.read_ok(HISTORY + 14'(8 * 1), low);
+    u_axi.read_ok(HISTORY + 14'(8 * 40 + 4), other);
+    u_axi.read_ok(HISTORY + 14'(8 * 1 + 4), high);
+    if (other !== high)
+      fail($sformatf("high word of entry 40 after the low word of entry 1 reads %h, the latch holds %h", other, high));
+    if ({high, low} !== history_expected(1))
+      fail($sformatf("history entry 1 reads %h, expected %h", {high, low}, history_expected(1)));
+  endtask
+
+  task automatic check_unmapped();
+    logic [13:0] addresses [0:2];
+    addresses[0] = 14'h0038;
+    addresses[1] = 14'h0400;
+    addresses[2] = 14'h1FFC;
+    for (int k = 0; k < 3; k++) begin
+      u_axi.expect_read(addresses[k], 32'h0, "unmapped address");
+      u_axi.write_ok(addresses[k], $urandom | 32'h1);
+      u_axi.expect_read(addresses[k], 32'h0, "unmapped address after a write");
+    end
+    check_rw_registers("after unmapped writes");
+  endtask
+
+  task automatic check_read_only();
+    logic [31:0] value;
+    logic [13:0] addresses [0:3];
+    addresses[0] = ID;
+    addresses[1] = CONFIG;
+    addresses[2] = FIELD_COUNT;
+    addresses[3] = SEGMENT_CYCLES;
+    for (int k = 0; k < 4; k++) begin
+      u_axi.read_ok(addresses[k], value);
+      u_axi.write_ok(addresses[k], ~value);
+      u_axi.expect_read(addresses[k], value, "read-only register after a write");
+    end
+  endtask
+
+  // test runs
+  task automatic run_workload();
+    load_case("workload");
+    bring_up(200.0);
+    configure();
+    u_pps.pulse();
+    u_pps.start(50000 + $urandom_range(5000, 0), 50000);
+    wait_cycles(100);
+    u_stream.play_all();
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    report_segment_cycles();
+    final_checks(1'b1);
+    u_axi.expect_read(SECONDS, u_local.seconds_now(), "SECONDS");
+  endtask
+
+  task automatic run_fields();
+    load_case("short");
+    bring_up(200.0);
+    configure();
+    u_pps.pulse();
+    u_pps.start(30000 + $urandom_range(5000, 0), 30000);
+    wait_cycles(100);
+    u_stream.play_all();
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_axi();
+    bit consistent;
+    int compared;
+    int mismatches;
+    int consistent_sweeps;
+    int crossed_sweeps;
+    int total_compared;
+    logic [31:0] value;
+    load_case("window");
+    bring_up(200.0);
+    u_axi.write_order = 1;
+    u_axi.response_delay = 3;
+    configure();
+    u_axi.write_order = 2;
+    check_rw_registers("after configuration");
+    u_axi.write_order = 0;
+    write_check(SLOT, 32'h0000_0003);
+    u_local.slot = 4'd3;
+    u_sink.known_slots = 16'h0008;
+    check_unmapped();
+    check_read_only();
+
+    // a pulse, then a loaded second before the stream
+    u_pps.pulse();
+    wait_cycles(50);
+    u_local.seconds_write_begin();
+    write_check(SECONDS_NEXT, 32'h0000_2000);
+    u_local.seconds_written(32'h0000_2000);
+    u_axi.read_ok(STATUS, value);
+    if (value[2:1] != 2'b10)
+      fail($sformatf("STATUS %h with a seconds load pending, expected bits 2:1 = 10", value));
+    wait_cycles(200);
+    u_pps.pulse();
+    wait_cycles(20);
+    u_axi.read_ok(STATUS, value);
+    if (value[2:1] != 2'b01)
+      fail($sformatf("STATUS %h after the load, expected bits 2:1 = 01", value));
+    u_axi.expect_read(SECONDS, 32'h0000_2000, "SECONDS after the load");
+    u_pps.start(45000 + $urandom_range(5000, 0), 45000);
+
+    // sweeps while the tracker writes
+    consistent_sweeps = 0;
+    crossed_sweeps = 0;
+    total_compared = 0;
+    fork
+      u_stream.play_all();
+      begin
+        while (u_stream.busy || u_stream.next_symbol == 0) begin
+          sweep_history(0, 64, consistent, compared, mismatches);
+          if (consistent)
+            consistent_sweeps++;
+          else
+            crossed_sweeps++;
+          total_compared += compared;
+        end
+      end
+    join
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    $display("history sweeps during the stream: %0d consistent, %0d across a field end, %0d entries compared",
+             consistent_sweeps, crossed_sweeps, total_compared);
+    if (crossed_sweeps == 0)
+      fail("no history sweep crossed a field end, so FIELD_COUNT was not seen changing");
+
+    // whole history after the last field
+    sweep_history(0, 1024, consistent, compared, mismatches);
+    if (!consistent)
+      fail("FIELD_COUNT changed during the final history sweep");
+    $display("final history sweep: %0d entries compared, %0d mismatches", compared, mismatches);
+    if (compared == 0)
+      fail("no history entry was compared");
+    check_history_latch();
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_overrun();
+    logic [31:0] value;
+    logic [31:0] dropped;
+    logic [31:0] low;
+    logic [31:0] high;
+    int field;
+    load_case("workload");
+    bring_up(200.0);
+    configure();
+    u_local.compare = 1'b0;
+    u_local.search_fields = 1'b1;
+    u_pps.pulse();
+    u_pps.start(40000, 40000);
+    u_stream.set_rate(1, 3);
+    wait_cycles(100);
+    u_stream.play_all();
+    u_axi.read_ok(STATUS, value);
+    if (!value[0])
+      fail("STATUS bit 0 clear after a stream at one symbol in three cycles");
+
+    // every field that was not dropped reaches the history
+    do begin
+      wait_cycles(2000);
+      u_axi.read_ok(DROPPED_FIELDS, dropped);
+      u_axi.read_ok(FIELD_COUNT, value);
+    end while (value != 2 * (case_field_syncs - 1 - dropped));
+    wait_cycles(3000);
+    u_pps.halt();
+    $display("overrun: %0d records, %0d with the overrun flag, %0d fields dropped",
+             u_local.unchecked, u_local.overrun_records, dropped);
+    if (u_local.overrun_records == 0)
+      fail("no record carries the overrun flag");
+
+    // sticky bit, write one to clear
+    u_axi.write_ok(STATUS, 32'h0000_0000);
+    u_axi.read_ok(STATUS, value);
+    if (!value[0])
+      fail("STATUS bit 0 cleared by writing 0");
+    u_axi.write_ok(STATUS, 32'h0000_0001);
+    u_axi.read_ok(STATUS, value);
+    if (value[0])
+      fail("STATUS bit 0 still set after writing 1");
+
+    // entry 0 of the last field with records carries the same flag
+    field = u_local.current_t();
+    u_axi.read_ok(HISTORY + 14'(8 * 32 * (field % 32)), low);
+    u_axi.read_ok(HISTORY + 14'(8 * 32 * (field % 32) + 4), high);
+    if (!high[24] || high[26] != u_local.current_overrun())
+      fail($sformatf("history entry 0 of field %0d reads %h, its records have overrun %b",
+                     field, {high, low}, u_local.current_overrun()));
+  endtask
+
+  task automatic run_pps();
+    logic [31:0] value;
+    load_case("window");
+    bring_up(200.0);
+    configure();
+    u_pps.pulse();
+    wait_cycles(100);
+    fork
+      u_stream.play_all();
+      begin
+        // a pulse inside field 0
+        wait (u_stream.field_syncs_sent >= 1);
+        wait_cycles(20000);
+        u_pps.pulse();
+        u_axi.expect_read(SECONDS, 32'd2, "SECONDS after two pulses");
+
+        // a pulse after field 0 closes, before its records
+        wait (u_stream.field_syncs_sent >= 2);
+        wait_cycles(300);
+        if (u_local.received != 0)
+          fail("records of field 0 came before the second pulse could be placed");
+        u_pps.pulse();
+
+        // a second loaded for the next pulse
+        u_local.seconds_write_begin();
+        write_check(SECONDS_NEXT, 32'h0012_3450);
+        u_local.seconds_written(32'h0012_3450);
+        u_axi.read_ok(STATUS, value);
+        if (value[2:1] != 2'b10)
+          fail($sformatf("STATUS %h with a load pending before any loaded pulse", value));
+        u_axi.expect_read(SECONDS, 32'd3, "SECONDS before the load");
+        wait_cycles(3000);
+        u_pps.pulse();
+        u_axi.read_ok(STATUS, value);
+        if (value[2:1] != 2'b01)
+          fail($sformatf("STATUS %h after the loading pulse", value));
+        u_axi.expect_read(SECONDS, 32'h0012_3450, "SECONDS after the load");
+
+        // two writes before one pulse, the later one counts
+        wait (u_stream.field_syncs_sent >= 3);
+        wait_cycles(5000);
+        u_local.seconds_write_begin();
+        write_check(SECONDS_NEXT, 32'h0000_7777);
+        write_check(SECONDS_NEXT, 32'h0000_9999);
+        u_local.seconds_written(32'h0000_9999);
+        wait_cycles(100);
+        u_pps.pulse();
+        u_axi.expect_read(SECONDS, 32'h0000_9999, "SECONDS after two writes and a pulse");
+        u_pps.start(30011, 30011);
+      end
+    join
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    final_checks(1'b1);
+    $display("pps: %0d records with time valid, %0d without", u_local.time_valid_records,
+             u_local.received - u_local.time_valid_records);
+    if (u_local.time_valid_records == 0 || u_local.time_valid_records == u_local.received)
+      fail("records did not show both states of the time-valid bit");
+  endtask
+
+  task automatic run_chain();
+    logic [203:0] record;
+    logic [203:0] tail;
+    bit ok;
+    int upstream_sent;
+    load_case("workload");
+    bring_up(200.0);
+    configure();
+    u_upstream.name = "upstream records";
+    u_upstream.enabled = 1'b1;
+    u_upstream.slot = 4'd5;
+    u_upstream.check_time = 1'b0;
+    u_sink.known_slots = 16'h0061;
+    u_local.allow_drops = 1'b1;
+
+    // pass-through while idle
+    record = u_source.make_record(4'd5);
+    u_upstream.push_expected(record, 6);
+    latency_in_edge = -1;
+    latency_out_edge = -1;
+    measure_latency = 1'b1;
+    u_source.send_record(record, ok);
+    wait_cycles(20);
+    measure_latency = 1'b0;
+    $display("FIGURE passthrough_cycles %0d", latency_out_edge - latency_in_edge);
+    if (latency_out_edge < 0 || latency_out_edge - latency_in_edge != 3)
+      fail($sformatf("pass-through from chain_in_valid to chain_out_valid took %0d cycles, expected 3 (at most 4)",
+                     latency_out_edge - latency_in_edge));
+
+    // a cut upstream record is closed, then its tail is discarded
+    record = u_source.make_record(4'd5);
+    u_upstream.push_expected(record, 3);
+    u_source.send_cut(record, 3, ok);
+    wait_cycles(30);
+    u_source.set_active(1'b1);
+    tail = u_source.make_record(4'd6);
+    u_source.send_beats(tail, 3, 3, ok);
+    record = u_source.make_record(4'd5);
+    u_upstream.push_expected(record, 6);
+    u_source.send_record(record, ok);
+    wait_cycles(50);
+    if (u_upstream.missing() != 0)
+      fail($sformatf("%0d upstream records missing after the cut", u_upstream.missing()));
+
+    // local and upstream records under downstream stalls
+    u_pps.pulse();
+    u_pps.start(47000, 47000);
+    u_sink.ready_percent = 60;
+    u_source.gap_percent = 30;
+    upstream_sent = 0;
+    fork
+      u_stream.play_all();
+      begin
+        wait (u_local.received >= 1);
+        u_sink.hold(6000);
+      end
+      begin
+        wait_cycles(200);
+        while (u_stream.busy) begin
+          record = u_source.make_record(4'd5);
+          u_upstream.push_expected(record, 6);
+          u_source.send_record(record, ok);
+          upstream_sent++;
+          wait_cycles($urandom_range(3000, 0));
+        end
+      end
+    join
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    $display("chain: %0d upstream records sent", upstream_sent);
+    if (u_upstream.missing() != 0)
+      fail($sformatf("%0d upstream records did not arrive", u_upstream.missing()));
+    final_checks(1'b0);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit done;
+    logic [203:0] record;
+    logic [203:0] tail;
+    bit ok;
+    bit read_finished;
+    bit write_finished;
+    bit tail_finished;
+    load_case("window");
+    bring_up(200.0);
+    configure();
+    u_local.allow_cut = 1'b1;
+    u_upstream.name = "upstream records";
+    u_upstream.enabled = 1'b1;
+    u_upstream.slot = 4'd5;
+    u_upstream.check_time = 1'b0;
+    u_sink.known_slots = 16'h0061;
+    u_pps.pulse();
+    u_pps.start(50000, 50000);
+    wait_cycles(100);
+    traffic_run = 1'b1;
+    fork
+      u_stream.play_all();
+      axi_traffic();
+    join_none
+
+    // a record held on the chain and a read accepted when the core reset comes
+    wait (u_local.received >= 2);
+    while (!u_sink.in_record())
+      @(posedge clk);
+    u_sink.hold(400);
+    stop_traffic();
+    read_finished = 1'b0;
+    fork
+      begin
+        u_axi.read(ID, value, resp, done);
+        read_finished = 1'b1;
+      end
+    join_none
+    while (!u_axi.read_waiting)
+      @(posedge axi_clk);
+    skew();
+    core_reset_assert();
+    $display("core reset at %0t with %0d records received, after %0d register transfers", $realtime,
+             u_local.received, traffic_count);
+    u_stream.stop();
+    u_pps.halt();
+    u_pps.pulse();
+    while (!read_finished)
+      @(posedge axi_clk);
+    if (!done || (resp == OKAY && value !== ID_VALUE))
+      fail($sformatf("read cut by the core reset: done %b response %b data %h", done, resp, value));
+
+    // held through the reset: a tail with no first beat and a write
+    tail = u_source.make_record(4'd6);
+    tail_finished = 1'b0;
+    write_finished = 1'b0;
+    fork
+      begin
+        u_source.send_beats(tail, 2, 4, ok);
+        tail_finished = 1'b1;
+      end
+      begin
+        u_axi.write_ok(TRACK_GATE, 32'h0000_004D);
+        write_finished = 1'b1;
+      end
+    join_none
+    wait_cycles(40);
+    skew();
+
+    // first cycle after the reset ends
+    rst_n = 1'b1;
+    u_axi.immediate = 1'b1;
+    u_axi.expect_read(LAG_WINDOW, 32'h01FF_0000, "LAG_WINDOW in the first cycle after the core reset");
+    while (!write_finished || !tail_finished)
+      @(posedge clk);
+    rw_value[6] = 32'h0000_004D;
+    check_rw_registers("after the core reset");
+    u_axi.expect_read(STATUS, 32'h0, "STATUS after the core reset");
+    u_axi.expect_read(FIELD_COUNT, 32'h0, "FIELD_COUNT after the core reset");
+    u_axi.expect_read(SECONDS, 32'h0, "SECONDS after the core reset");
+    u_axi.expect_read(DROPPED_RECORDS, 32'h0, "DROPPED_RECORDS after the core reset");
+    if (u_sink.reset_cut_records == 0)
+      fail("the core reset cut no record on the chain");
+
+    // the discarded tail is followed by a whole record
+    u_sink.hold(0);
+    record = u_source.make_record(4'd5);
+    u_upstream.push_expected(record, 6);
+    u_source.send_record(record, ok);
+    for (int k = 0; k < 100 && u_upstream.missing() != 0; k++)
+      wait_cycles(10);
+    if (u_upstream.missing() != 0)
+      fail("the upstream record after the discarded tail did not pass whole");
+
+    // the case again from its start
+    configure();
+    u_local.restart();
+    u_pps.pulse();
+    u_pps.start(50000, 50000);
+    wait_cycles(100);
+    u_stream.play_all();
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    final_checks(1'b1);
+  endtask
+
+  task automatic run_reset_axi();
+    logic [1:0] resp;
+    bit done;
+    load_case("window");
+    bring_up(200.0);
+    configure();
+    u_pps.pulse();
+    u_pps.start(50000, 50000);
+    wait_cycles(100);
+    fork
+      u_stream.play_all();
+    join_none
+
+    for (int round = 0; round < 2; round++) begin
+      // register reset with a read, then a write, awaiting its response
+      wait (u_stream.field_syncs_sent >= 1 + round);
+      wait_cycles(5000);
+      if (round == 0) begin
+        traffic_run = 1'b1;
+        fork
+          axi_traffic();
+        join_none
+        while (!u_axi.read_waiting)
+          @(posedge axi_clk);
+      end else begin
+        fork
+          u_axi.write(THRESHOLD_LO, case_config[1], resp, done);
+        join_none
+        while (!u_axi.write_waiting)
+          @(posedge axi_clk);
+      end
+      skew();
+      axi_rst_n = 1'b0;
+      traffic_run = 1'b0;
+      while (traffic_busy || (round == 1 && u_axi.write_busy))
+        @(posedge clk);
+      $display("register reset %0d at %0t, %0d transfers abandoned", round, $realtime, u_axi.aborted);
+      wait_axi_cycles(10 + $urandom_range(4, 0));
+      skew();
+
+      // first cycle after the reset, registers kept
+      axi_rst_n = 1'b1;
+      u_axi.immediate = 1'b1;
+      u_axi.expect_read(LAG_WINDOW, case_config[0], "LAG_WINDOW in the first cycle after the register reset");
+      check_rw_registers("after the register reset");
+    end
+    if (u_axi.aborted < 2)
+      fail("a transfer was not in flight at each register reset");
+    while (u_stream.busy)
+      @(posedge clk);
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    final_checks(1'b1);
+  endtask
+
+  // minimum-length resets
+  task automatic pulse_resets(input int kind);
+    if (kind != 1)
+      core_reset_assert();
+    if (kind != 0)
+      axi_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    if (kind != 1)
+      rst_n = 1'b1;
+    if (kind != 0)
+      axi_rst_n = 1'b1;
+  endtask
+
+  task automatic after_reset_checks(input string when);
+    logic [31:0] value;
+    int index;
+    u_axi.immediate = 1'b1;
+    u_axi.expect_read(ID, ID_VALUE, {"ID after ", when});
+    check_rw_registers(when);
+    index = $urandom_range(7, 2);
+    value = $urandom & rw_mask[index];
+    write_check(14'(4 * index), value);
+  endtask
+
+  task automatic run_reset_min();
+    string kinds [0:2];
+    int transfer_cycles;
+    int index;
+    int other;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    logic [31:0] id_value;
+    logic [1:0] resp;
+    logic [1:0] first_resp;
+    bit done;
+    bit first_done;
+    bit transfer_finished;
+    bit first_finished;
+    longint release_edge;
+    int count;
+    kinds[0] = "core reset";
+    kinds[1] = "register reset";
+    kinds[2] = "both resets";
+    watchdog_ns = 3000000.0;
+    u_local.compare = 1'b0;
+    u_local.check_time = 1'b0;
+    u_sink.known_slots = '1;
+
+    // both resets from the power-up state, at the minimum length
+    bring_up(RESET_MIN_NS);
+    check_rw_registers("after the first reset");
+    u_stream.set_rate(1, 2);
+    fork
+      u_stream.play_random(30000);
+    join_none
+
+    // each kind alone at a random moment
+    for (int round = 0; round < 6; round++) begin
+      index = $urandom_range(7, 2);
+      write_check(14'(4 * index), $urandom & rw_mask[index]);
+      wait_cycles($urandom_range(300, 1));
+      skew();
+      pulse_resets(round % 3);
+      after_reset_checks(kinds[round % 3]);
+    end
+
+    // length of one register transfer in core cycles
+    u_axi.read_ok(ID, value);
+    transfer_cycles = 2 * (u_axi.accept_latency + u_axi.response_latency) + 2;
+    $display("register transfer: %0d core cycles swept", transfer_cycles);
+
+    // a reset in each core cycle of a transfer
+    // The channel left free makes the access in the first cycle after each reset.
+    count = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int op = 0; op < 2; op++) begin
+        for (int delay = 0; delay <= transfer_cycles; delay++) begin
+          index = $urandom_range(7, 2);
+          other = 2 + (index - 2 + $urandom_range(4, 1)) % 6;
+          value = $urandom & rw_mask[index];
+          other_value = $urandom & rw_mask[other];
+          transfer_finished = 1'b0;
+          first_finished = 1'b0;
+          @(posedge axi_clk);
+          fork
+            begin
+              if (op == 0)
+                u_axi.write(14'(4 * index), value, resp, done);
+              else
+                u_axi.read(14'(4 * index), data, resp, done);
+              transfer_finished = 1'b1;
+            end
+          join_none
+          wait_cycles(delay);
+          skew();
+          pulse_resets(kind);
+          release_edge = u_axi.edge_index;
+          u_axi.immediate = 1'b1;
+          fork
+            begin
+              if (op == 0)
+                u_axi.read(ID, id_value, first_resp, first_done);
+              else
+                u_axi.write(14'(4 * other), other_value, first_resp, first_done);
+              first_finished = 1'b1;
+            end
+          join_none
+          while (!transfer_finished || !first_finished)
+            @(posedge axi_clk);
+
+          // the access in the first cycle after the reset
+          if (!first_done || first_resp != OKAY)
+            fail($sformatf("access after a %s %0d cycles into a transfer: done %b response %b",
+                           kinds[kind], delay, first_done, first_resp));
+          else if (op == 0 && id_value !== ID_VALUE)
+            fail($sformatf("ID after a %s reads %h", kinds[kind], id_value));
+          else if (op == 1) begin
+            rw_value[other] = other_value;
+            rw_either[other] = 1'b0;
+          end
+
+          // what the interrupted transfer may have left
+          if (op == 0) begin
+            if (kind == 1) begin
+              if (done && resp == OKAY) begin
+                rw_value[index] = value;
+                rw_either[index] = 1'b0;
+              end else if (!done) begin
+                rw_other[index] = value;
+                rw_either[index] = 1'b1;
+              end
+            end else if (done && resp == OKAY && u_axi.last_write_accept_edge > release_edge) begin
+              rw_value[index] = value;
+              rw_either[index] = 1'b0;
+            end
+            if (kind == 0 && !done)
+              fail($sformatf("a write did not complete across a core reset %0d cycles in", delay));
+          end else if (done && resp == OKAY && kind == 1) begin
+            if (data !== rw_value[index] && !(rw_either[index] && data === rw_other[index]))
+              fail($sformatf("read before a register reset returned %h, expected %h", data, rw_value[index]));
+          end
+          after_reset_checks($sformatf("a %s %0d cycles into a %s", kinds[kind], delay, op == 0 ? "write" : "read"));
+          count++;
+        end
+      end
+    end
+    $display("reset_min: %0d resets inside transfers, %0d SLVERR answers, %0d transfers abandoned",
+             count, u_axi.slave_errors, u_axi.aborted);
+    u_stream.stop();
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    total = errors + u_axi.errors + u_sink.errors + u_source.errors + u_pps.errors
+          + u_local.errors + u_upstream.errors;
+    $display("errors: tb %0d, axi %0d, sink %0d, source %0d, pps %0d, records %0d, upstream %0d",
+             errors, u_axi.errors, u_sink.errors, u_source.errors, u_pps.errors, u_local.errors, u_upstream.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", total, test);
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    // the components set their own variables at time 0 first
+    #(0.001);
+    errors = 0;
+    edge_index = 0;
+    watchdog_ns = 3000000.0;
+    traffic_run = 1'b0;
+    traffic_busy = 1'b0;
+    traffic_count = 0;
+    measure_latency = 1'b0;
+    latency_in_edge = -1;
+    latency_out_edge = -1;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    chain_quiet = 1'b0;
+    case_lanes = 0;
+    case_fields = 0;
+    case_field_syncs = 0;
+    passes = 8;
+    segment_step = 1;
+    rw_mask[2] = 32'h0000_000F;
+    rw_mask[3] = 32'h01FF_01FF;
+    rw_mask[4] = 32'hFFFF_FFFF;
+    rw_mask[5] = 32'hFFFF_FFFF;
+    rw_mask[6] = 32'h0000_3FFF;
+    rw_mask[7] = 32'hFFFF_FFFF;
+    rw_reset();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    u_local.name = "local records";
+    u_local.enabled = 1'b1;
+    u_sink.known_slots = 16'h0001;
+    u_stream.set_nominal(period_ns);
+    $display("test %s, clk %0.3f ns, axi_clk %0.3f ns", test, period_ns, axi_period_ns);
+
+    case (test)
+      "workload":   run_workload();
+      "fields":     run_fields();
+      "axi":        run_axi();
+      "overrun":    run_overrun();
+      "pps":        run_pps();
+      "chain":      run_chain();
+      "reset_core": run_reset_core();
+      "reset_axi":  run_reset_axi();
+      "reset_min":  run_reset_min();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -14,3 +14,6 @@ EQUIV_RUN = tools/equiv.sh
 
 # hooks sourced by the layout scripts at each stage
 PNR_HOOKS = tools/hooks
+
+# netlist simulation, four-state from X without timing
+NETSIM_RUN = tools/netsim.sh

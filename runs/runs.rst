@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow
+corner for setup and the worst corner for hold, area is the standard-cell
+area in mm2. The record of each run gives its paths and causes.
+
+============================================ ======= ======== ======== ======= ======== ===== ====== ========================
+run                                          LANES   stage    WNS      TNS     hold     ovfl  DRC    record
+============================================ ======= ======== ======== ======= ======== ===== ====== ========================
+first synthesis                              64      synth    +0.10 e  0       n/a      n/a   n/a    synth_first
+placement, read registers free               64      place    -1.07    -92.6   n/a      n/a   n/a    place_first
+placement, read registers beside their banks 64      place    -1.17    -45.8   n/a      n/a   n/a    place_first
+placement with setup repair                  64      place    +0.42    0       n/a      n/a   n/a    place_first
+tree without skew bound                      64      cts      +0.02    0       +0.05    n/a   n/a    place_route_first
+tree with 0.5 ns skew bound                  64      cts      +0.03    0       +0.05    n/a   n/a    place_route_first
+route, hold margin 0.05 ns, sign-off         64      route    +0.637   0       -0.013   0     0      place_route_first
+route, hold margin 0.1 ns, sign-off          64      route    +0.637   0       +0.051   0     0      place_route_first
+route, scan ports in clk, sign-off           64      route    +0.344   0       +0.070   0     0      place_route_first
+lane count trial                             57      place    +0.35    0       n/a      n/a   n/a    lanes_choice
+route at 57 lanes, sign-off layout checks    57      route    +0.329   0       +0.061   0     0      layout_57
+============================================ ======= ======== ======== ======= ======== ===== ====== ========================
+
+``e`` marks the synthesis tool's own estimate. Areas: 1.77 mm2 of cells at
+the first synthesis and 2.08 mm2 routed at 57 lanes.

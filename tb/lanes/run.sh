@@ -8,7 +8,7 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/addax_mep.
 mkdir -p "$build"
 status=0
 
-for lanes in 16 47 96; do
+for lanes in 16 47 64 96; do
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -DFUNCTIONAL \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

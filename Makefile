@@ -54,6 +54,28 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(MACRO_RTL) $(MACRO
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cells.txt
 
+# synthesis of the pair, with the hardened macro as a cell of its slow view
+MEP_VIEWS ?= build/addax_mep/views
+PAIR_SYNTH_DIR := build/addax_pair/synth
+PAIR_SYNTH_SDC := constraints/addax_pair.sdc
+PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(MEP_VIEWS)/addax_mep_slow.lib
+PAIR_SYNTH_LEFS := $(wordlist 1,2,$(LEFS)) $(MEP_VIEWS)/addax_mep.lef
+
+.PHONY: pair-synth
+pair-synth: $(PAIR_SYNTH_DIR)/synth.v
+
+$(PAIR_SYNTH_DIR)/rtl.f:
+	@mkdir -p $(@D)
+	@echo rtl/addax_pair.sv > $@
+
+$(PAIR_SYNTH_DIR)/synth.v: $(PAIR_SYNTH_DIR)/rtl.f rtl/addax_pair.sv $(PAIR_SYNTH_SDC) $(PAIR_SYNTH_LIBS) \
+    $(MEP_VIEWS)/addax_mep.lef tools/synth.tcl tools/tools.mk
+	rm -rf $(PAIR_SYNTH_DIR)/stages
+	$(SYNTH_RUN) top=addax_pair files=$(PAIR_SYNTH_DIR)/rtl.f sdc=$(PAIR_SYNTH_SDC) out=$(PAIR_SYNTH_DIR) \
+	  libs="$(PAIR_SYNTH_LIBS)" lefs="$(PAIR_SYNTH_LEFS)" threads=$(THREADS) \
+	  > $(PAIR_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(PAIR_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(PAIR_SYNTH_DIR)/cells.txt
+
 # equivalence of the last netlist of the layout with the RTL
 EQUIV_DIR ?= build/addax_mep/equiv
 EQUIV_NETLISTS ?= $(addprefix $(MEP_PNR)/,5_route.v 4_cts.v 3_place.v)
@@ -78,13 +100,16 @@ FUNCTION_CHECKS ?= lock,design,bench
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
+SIGNOFF_CORES ?= 8
+
 bench:
-	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_mep
-	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_pair
+	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_mep
+	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_pair
 
 lanes:
 	tb/lanes/run.sh
 
+ci-function: FUNCTION_CHECKS = lock,design,bench,mutants
 ci-function: bench
 
 # layout through detailed routing, judged by the sign-off command's layout and timing checks
@@ -99,3 +124,23 @@ ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep
 
 ci-floorplan: check-floorplan
+
+# scan shift and four-state simulations of the routed netlist
+NETSIM_DIR ?= build/addax_mep/netsim
+NETSIM_NETLIST ?= $(MEP_PNR)/5_route.v
+SCAN_RECORD ?= $(MEP_PNR)/logs/3_place.log
+XPROP_PLUSARGS ?=
+
+.PHONY: scan-shift xprop
+
+scan-shift: $(NETSIM_NETLIST)
+	@mkdir -p $(NETSIM_DIR)/scan
+	tests/scan/chain_lengths.sh $(SCAN_RECORD) $(NETSIM_NETLIST) $(MEP_SCAN_CHAINS) > $(NETSIM_DIR)/scan/lengths
+	$(NETSIM_RUN) top=scan_shift_tb files="$(KIT_MODELS) tests/scan/scan_shift_tb.sv" netlist=$(NETSIM_NETLIST) \
+	  defines=FUNCTIONAL plusargs="$$(cat $(NETSIM_DIR)/scan/lengths)" out=$(NETSIM_DIR)/scan \
+	  expect="scan: PASS" threads=$(THREADS)
+
+xprop: $(NETSIM_NETLIST)
+	$(NETSIM_RUN) top=xprop_tb files="$(KIT_MODELS) tests/xprop/xprop_tb.sv" netlist=$(NETSIM_NETLIST) \
+	  defines=FUNCTIONAL plusargs="$(XPROP_PLUSARGS)" out=$(NETSIM_DIR)/xprop \
+	  expect="xprop: PASS" threads=$(THREADS)

@@ -21,6 +21,7 @@ module addax_lanes_tb #(
   localparam logic [13:0] SEGMENT_CYCLES = 14'h0034;
   localparam int PASSES = (512 + LANES - 1) / LANES;
   localparam int STEP = (832 * PASSES + 9659) / 9660;
+  localparam int MAX_SYMBOLS = 1 << 19;
 
   logic clk;
   logic axi_clk;
@@ -130,7 +131,9 @@ module addax_lanes_tb #(
     .scan_out         (scan_out)
   );
 
-  mep_stream_driver u_stream (
+  mep_stream_driver #(
+    .MAX_SYMBOLS (MAX_SYMBOLS)
+  ) u_stream (
     .clk           (clk),
     .st_valid      (st_valid),
     .st_i          (st_i),
@@ -225,12 +228,6 @@ module addax_lanes_tb #(
   endtask
 
   initial begin
-    #(20.0e6);
-    fail("watchdog expired");
-    finish_bench();
-  end
-
-  initial begin
     string dir;
     int symbols;
     int records;
@@ -240,7 +237,8 @@ module addax_lanes_tb #(
     // the components set their own variables at time 0 first
     #(0.001);
     errors = 0;
-    dir = $sformatf("tests/cases/workload_l%0d", LANES);
+    if (!$value$plusargs("case=%s", dir))
+      dir = $sformatf("tests/cases/workload_l%0d", LANES);
     for (int k = 0; k < 8; k++)
       case_config[k] = '1;
     $readmemh({dir, "/config.hex"}, case_config);
@@ -263,6 +261,16 @@ module addax_lanes_tb #(
     for (int s = 0; s < symbols; s++)
       if (u_stream.words[s][28] && u_stream.words[s][27])
         field_syncs++;
+
+    // watchdog 20 ms past the stream, at 100 ns a symbol
+    fork
+      begin
+        #(20.0e6 + 100.0 * symbols);
+        fail("watchdog expired");
+        finish_bench();
+      end
+    join_none
+
     u_records.name = "records";
     u_records.enabled = 1'b1;
     u_sink.known_slots = 16'h0001;
@@ -302,6 +310,8 @@ module addax_lanes_tb #(
     u_axi.read_ok(STATUS, value);
     if (value[0])
       fail("overrun at the nominal rate");
+    if (u_records.overrun_records != 0)
+      fail($sformatf("%0d records carry the overrun flag", u_records.overrun_records));
     if (u_records.missing() != 0)
       fail($sformatf("%0d of %0d records missing", u_records.missing(), records));
     $display("records: %0d received, %0d stamps checked", u_records.received, u_records.stamps_checked);

@@ -8,6 +8,31 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/addax_mep.
 mkdir -p "$build"
 status=0
 
+# run one case on a built bench: LOG LANES [PLUSARGS]
+run_case() {
+  name=$1
+  lanes=$2
+  shift 2
+  if [ ! -x "$build/l$lanes/sim" ]; then
+    echo "$name: FAIL, no bench at $lanes lanes"
+    status=1
+    return
+  fi
+
+  # the simulator's own report follows the bench's last line
+  started=$(date +%s)
+  "$build/l$lanes/sim" "$@" > "$build/$name.log" 2>&1
+  seconds=$(( $(date +%s) - started ))
+  last=$(grep -v '^- ' "$build/$name.log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$build/$name.log"; then
+    echo "$name: pass in $seconds s"
+  else
+    echo "$name: FAIL after $seconds s, see $build/$name.log"
+    grep 'BENCH FAIL\|FIGURE' "$build/$name.log" | head -n 5
+    status=1
+  fi
+}
+
 for lanes in 16 47 64 96; do
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -DFUNCTIONAL \
@@ -19,20 +44,15 @@ for lanes in 16 47 64 96; do
       $rtl -Itb tb/lanes/addax_lanes_tb.sv --top-module addax_lanes_tb -GLANES=$lanes \
       --Mdir "$build/l$lanes" -o sim > "$build/l$lanes.build.log" 2>&1; then
     echo "lanes $lanes: build failed, see $build/l$lanes.build.log"
+    rm -f "$build/l$lanes/sim"
     status=1
     continue
   fi
-
-  # the simulator's own report follows the bench's last line
-  "$build/l$lanes/sim" > "$build/l$lanes.log" 2>&1
-  last=$(grep -v '^- ' "$build/l$lanes.log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$build/l$lanes.log"; then
-    echo "lanes $lanes: pass"
-  else
-    echo "lanes $lanes: FAIL, see $build/l$lanes.log"
-    grep 'BENCH FAIL\|FIGURE' "$build/l$lanes.log" | head -n 5
-    status=1
-  fi
+  run_case l$lanes $lanes
 done
+
+# full-length fields
+run_case fullfield_l16 16 +case=tests/cases/fullfield_l16
+run_case fullfield_l64 64 +case=tests/cases/fullfield_l64
 
 exit $status

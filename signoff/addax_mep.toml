@@ -34,3 +34,52 @@ input_ns = [0.0, 3.6]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# crossings between clk and axi_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.req", "u_regs.ack"]
+reason = "four-phase register handshake: request and acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.req_addr", "u_axi.req_wdata", "u_axi.req_write"]
+reason = "request words are set before the request rises and held until the acknowledge returns, so the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata"]
+to = ["u_axi.s_axi_rdata"]
+reason = "the response word is set before the acknowledge rises and held until the request falls, so the slave takes it only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.synced"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_rst_n"]
+to = ["u_axi_reset.meta", "u_axi_reset.synced"]
+reason = "register reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_axi_reset.synced", "u_core_reset.synced"]
+reason = "each domain's reset enters the other domain only through a two-flop synchronizer, where it acts as a synchronous clear"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "registers sit at word addresses and ignore byte strobes and protection, as the interface manual states"

@@ -44,47 +44,92 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set ::early_derate 0.95
+set ::late_derate 1.05
+set_timing_derate -early $::early_derate -cell_delay
+set_timing_derate -late $::late_derate -cell_delay
+set_timing_derate -early $::early_derate -net_delay
+set_timing_derate -late $::late_derate -net_delay
 
+# port budgets
 # Every budget is the macro's own less 0.4 ns, which the port buffer and the
 # wire across the margin ring may take before the macro pin.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival axi_clk]
 
-# stream of each copy, south edge
-set stream_ports [get_ports {west_st_* east_st_*}]
-set_input_delay {*}$core_clock -max 3.2 $stream_ports
-set_input_delay {*}$core_clock -min 0.0 $stream_ports
-
-# chain and timebase, into u_west and out of u_east
-set edge_inputs [get_ports {chain_in_active chain_in_valid chain_in_data[*] chain_in_first chain_in_last chain_out_ready tb_pps_in}]
-set edge_outputs [get_ports {chain_in_ready chain_out_active chain_out_valid chain_out_data[*] chain_out_first chain_out_last tb_pps_out}]
-set_input_delay {*}$core_clock -max 3.6 $edge_inputs
-set_input_delay {*}$core_clock -min 0.0 $edge_inputs
-set_output_delay {*}$core_clock -max 3.6 $edge_outputs
-set_output_delay {*}$core_clock -min 0.0 $edge_outputs
-
-# AXI4-Lite of each copy, north edge
-set axi_inputs {}
-set axi_outputs {}
-foreach copy {west east} {
-  foreach name {awvalid awaddr[*] awprot[*] wvalid wdata[*] wstrb[*] bready arvalid araddr[*] arprot[*] rready} {
-    lappend axi_inputs ${copy}_s_axi_$name
+# The pair has no register of its own, and the helper leaves the copies out
+# of the mean arrival. Behind the tree, budgets count from the copy's clock
+# pin plus the tree inside the copy, midway between the earliest and the
+# latest register that its model gives, derated as the pair's own tree is.
+# With ideal clocks the timer already puts the copies' registers at the edge.
+proc latency_midpoint {clock internal} {
+  set command [list report_clock_latency -clock $clock -digits 4]
+  if {$internal} {
+    lappend command -include_internal_latency
   }
-  foreach name {awready wready bvalid bresp[*] arready rvalid rdata[*] rresp[*]} {
-    lappend axi_outputs ${copy}_s_axi_$name
+  with_output_to_variable text $command
+  foreach line [split [string range $text [string first "rise -> rise" $text] end] \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no latency of $clock in the report"
+}
+
+array unset ::copy_clocks
+proc copy_clock {clock copy} {
+  if {[info exists ::copy_clocks($clock,$copy)]} {
+    return $::copy_clocks($clock,$copy)
+  }
+  set words [at_mean_arrival $clock]
+  set inside 0.0
+  if {[llength $words] == 2 && [[lindex [get_clocks $clock] 0] is_propagated]} {
+    # the tree inside a copy differs by corner, and a delay has one value
+    if {[llength [sta::scenes]] > 1} {
+      error "the copies' clock latency differs by corner: time one corner a session"
+    }
+    set inside [expr {[latency_midpoint $clock 1] - [latency_midpoint $clock 0]}]
+    lappend words -reference_pin [get_pins $copy/$clock]
+  }
+  set ::copy_clocks($clock,$copy) [list $words $inside]
+}
+
+proc budget {way clock copy ports delay} {
+  lassign [copy_clock $clock $copy] words inside
+  set early_inside [expr {$inside * $::early_derate}]
+  set late_inside [expr {$inside * $::late_derate}]
+  if {$way eq "input"} {
+    set_input_delay {*}$words -max [expr {$late_inside + $delay}] $ports
+    set_input_delay {*}$words -min $early_inside $ports
+  } else {
+    set_output_delay {*}$words -max [expr {$delay - $early_inside}] $ports
+    set_output_delay {*}$words -min [expr {-$late_inside}] $ports
   }
 }
-set axi_inputs [get_ports $axi_inputs]
-set axi_outputs [get_ports $axi_outputs]
-set_input_delay {*}$register_clock -max 6.0 $axi_inputs
-set_input_delay {*}$register_clock -min 0.0 $axi_inputs
-set_output_delay {*}$register_clock -max 6.0 $axi_outputs
-set_output_delay {*}$register_clock -min 0.0 $axi_outputs
+
+# stream of each copy, south edge
+foreach copy {west east} {
+  budget input clk u_$copy [get_ports ${copy}_st_*] 3.2
+}
+
+# chain and timebase, into u_west and out of u_east
+budget input clk u_west [get_ports {chain_in_active chain_in_valid chain_in_data[*] chain_in_first chain_in_last tb_pps_in}] 3.6
+budget output clk u_west [get_ports chain_in_ready] 3.6
+budget input clk u_east [get_ports chain_out_ready] 3.6
+budget output clk u_east [get_ports {chain_out_active chain_out_valid chain_out_data[*] chain_out_first chain_out_last tb_pps_out}] 3.6
+
+# AXI4-Lite of each copy, north edge
+foreach copy {west east} {
+  set inputs {}
+  foreach name {awvalid awaddr[*] awprot[*] wvalid wdata[*] wstrb[*] bready arvalid araddr[*] arprot[*] rready} {
+    lappend inputs ${copy}_s_axi_$name
+  }
+  set outputs {}
+  foreach name {awready wready bvalid bresp[*] arready rvalid rdata[*] rresp[*]} {
+    lappend outputs ${copy}_s_axi_$name
+  }
+  budget input axi_clk u_$copy [get_ports $inputs] 6.0
+  budget output axi_clk u_$copy [get_ports $outputs] 6.0
+}
 
 # scan of each copy, north edge
 if {$sdc_mode eq "shift"} {
@@ -92,22 +137,25 @@ if {$sdc_mode eq "shift"} {
 } else {
   set scan_budget 3.6
 }
-set scan_inputs [get_ports {west_scan_in[*] east_scan_in[*]}]
-set scan_outputs [get_ports {west_scan_out[*] east_scan_out[*]}]
-set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
-set_input_delay {*}$core_clock -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
-set_output_delay {*}$core_clock -min 0.0 $scan_outputs
+foreach copy {west east} {
+  budget input clk u_$copy [get_ports ${copy}_scan_in*] $scan_budget
+  budget output clk u_$copy [get_ports ${copy}_scan_out*] $scan_budget
+}
 # shift enable, timed for the router only
 if {$sdc_mode eq "layout"} {
-  set_input_delay {*}$core_clock -max 1.6 [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+  budget input clk u_west [get_ports scan_en] 1.6
 }
 
 # resets
 if {$sdc_mode ne "shift"} {
-  # Every reset asserts asynchronously and is released through a synchronizer
-  # inside its copy. The ports need a bound but no hold check.
-  set_max_delay 7.6 -ignore_clock_latency -from $resets
+  # Every reset asserts asynchronously and is released through synchronizers
+  # of both clocks inside its copy. The ports need a bound but no hold check.
+  # A model keeps the tree inside the copy in its arcs, where
+  # -ignore_clock_latency does not reach, so each clock's bound is cut by its
+  # tree.
+  foreach clock {clk axi_clk} {
+    set inside [lindex [copy_clock $clock u_west] 1]
+    set_max_delay [expr {7.6 - $inside * $::late_derate}] -ignore_clock_latency -from $resets -to [get_clocks $clock]
+  }
   set_false_path -hold -from $resets
 }

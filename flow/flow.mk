@@ -137,6 +137,40 @@ $(PAIR_PNR)/4_cts.odb: $(PAIR_PNR)/3_place.odb $(PAIR_SETUP) $(PAIR_FLOW)/cts.tc
 $(PAIR_PNR)/5_route.odb: $(PAIR_PNR)/4_cts.odb $(PAIR_SETUP) $(PAIR_FLOW)/route.tcl
 	$(call pair_stage,5_route,route)
 
-.PHONY: pair-place pair-route
+# the routed pair at the fast corner, since each session times one corner
+$(PAIR_PNR)/reports/5_route_fast.rpt: $(PAIR_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_fast.lib $(PAIR_FLOW)/report.tcl
+	$(PAIR_ENV) CORNERS=fast $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/5_route_fast.log $(PAIR_FLOW)/report.tcl
+
+# layout stream, with the copies' own stream merged in
+$(PAIR_PNR)/final.gds: $(PAIR_PNR)/5_route.odb $(MEP_PNR)/final.gds $(MEP_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py
+	python3 $(PAIR_FLOW)/gds.py def=$(PAIR_PNR)/final.def copy_lef=$(MEP_VIEWS)/addax_mep.lef \
+	  copy_gds=$(MEP_PNR)/final.gds out=$@.new
+	mv $@.new $@
+
+# flat timing of the routed pair against its timing from the copies' models
+PAIR_TIMING := build/addax_pair/timing
+PAIR_TIMING_ENV = PAIR_PNR=$(PAIR_PNR) MEP_PNR=$(MEP_PNR) VIEWS_DIR=$(MEP_VIEWS) SDC_FILE=$(PAIR_SDC) OUT_DIR=$(PAIR_TIMING)
+# the copies' parasitics at each corner, as their models were written from them
+PAIR_COPY_SPEF ?= $(MEP_VIEWS)/addax_mep_%.spef
+
+.PHONY: pair-flat-timing
+pair-flat-timing: $(PAIR_PNR)/5_route.odb $(MEP_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_slow.lib $(MEP_VIEWS)/addax_mep_fast.lib
+	@mkdir -p $(PAIR_TIMING)
+	for corner in slow fast; do \
+	  for view in flat models; do \
+	    $(PAIR_TIMING_ENV) CORNER=$$corner VIEW=$$view COPY_SPEF=$(subst %,$$corner,$(PAIR_COPY_SPEF)) \
+	      $(PNR) -exit -no_init -threads $(THREADS) \
+	      -log $(PAIR_TIMING)/$${view}_$$corner.log tests/flat_timing.tcl > /dev/null \
+	      || { tail -5 $(PAIR_TIMING)/$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PAIR_TIMING_ENV) VIEW=compare tclsh tests/flat_timing.tcl
+
+.PHONY: pair-floorplan pair-pdn pair-place pair-cts pair-route pair-report pair-gds
+pair-floorplan: $(PAIR_PNR)/1_floorplan.odb
+pair-pdn: $(PAIR_PNR)/2_pdn.odb
 pair-place: $(PAIR_PNR)/3_place.odb
+pair-cts: $(PAIR_PNR)/4_cts.odb
 pair-route: $(PAIR_PNR)/5_route.odb
+pair-report: $(PAIR_PNR)/reports/5_route_fast.rpt
+pair-gds: $(PAIR_PNR)/final.gds

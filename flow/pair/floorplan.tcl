@@ -12,7 +12,11 @@ set copy_height [ord::dbu_to_microns [$copy getHeight]]
 set margin $::env(PAIR_MARGIN)
 set width [expr {2 * $copy_width + 2 * $margin}]
 set height [expr {$copy_height + 2 * $margin}]
-initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# rows stop 2.4 um inside the die, so that no rail, well or via of a cell
+# reaches past the outline
+set inset 2.4
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
+  -core_area [list $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -26,6 +30,39 @@ foreach {name x} [list u_west $margin u_east [expr {$margin + $copy_width}]] {
 }
 cut_rows -halo_width_x 4 -halo_width_y 4
 
+# chain and timebase pass between the copies by abutment alone, so every
+# pin of u_west on a portless net of u_east must end where its partner begins
+set west [$block findInst u_west]
+set east [$block findInst u_east]
+set joined 0
+set faults {}
+foreach iterm [$west getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  set partner ""
+  foreach other [$net getITerms] {
+    if {[$other getInst] eq $east} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} continue
+  lassign [pin_shape $iterm] west_layer west_box
+  lassign [pin_shape $partner] east_layer east_box
+  set name [[$iterm getMTerm] getName]
+  if {[llength [$net getITerms]] != 2} {
+    lappend faults "$name has more than the two copies on its net"
+  } elseif {$west_layer ne $east_layer} {
+    lappend faults "$name on $west_layer meets its partner on $east_layer"
+  } elseif {[$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax]} {
+    lappend faults "$name at [$west_box xMax] [$west_box yMin] [$west_box yMax] misses its partner at [$east_box xMin] [$east_box yMin] [$east_box yMax]"
+  }
+  incr joined
+}
+puts "floorplan: $joined nets pass between the copies by abutment"
+if {[llength $faults]} {
+  error "floorplan: [llength $faults] pins between the copies do not abut: [lrange $faults 0 4]"
+}
+
 # each port faces the copy pin that it serves, on the same layer; ports
 # that both copies take sit midway between their two pins
 foreach bterm [$block getBTerms] {
@@ -36,21 +73,10 @@ foreach bterm [$block getBTerms] {
   set sides {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getMaster] ne $copy} continue
-    set box [$iterm getBBox]
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set layer [[$shape getTechLayer] getName]
+    lassign [pin_shape $iterm] layer box
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inst_box [[$iterm getInst] getBBox]
-    if {[$box yMin] == [$inst_box yMin]} {
-      lappend sides south
-    } elseif {[$box yMax] == [$inst_box yMax]} {
-      lappend sides north
-    } elseif {[$box xMin] == [$inst_box xMin]} {
-      lappend sides west
-    } else {
-      lappend sides east
-    }
+    lappend sides [copy_edge $iterm]
   }
   if {![llength $xs]} continue
   set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]

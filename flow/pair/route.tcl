@@ -6,6 +6,61 @@ estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+# A net across a copy's edge can break the antenna rule in the stream while
+# the router's check passes, since the abstract leaves some copy inputs
+# without a gate area. A diode stands beside each copy input that a wire of
+# the pair reaches, and beside each gate that a copy output drives. The nets
+# between the copies have no wire and need none.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach copy [list [$block findInst u_west] [$block findInst u_east]] {
+  foreach iterm [$copy getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set gates {}
+    set wired 0
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master isBlock]} continue
+      set wired 1
+      if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        lappend gates $other
+      }
+    }
+    if {!$wired} continue
+
+    if {[$iterm isInputSignal]} {
+      set box [lindex [pin_shape $iterm] 1]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set copy_box [$copy getBBox]
+      set clearance [ord::microns_to_dbu 6.0]
+      switch [copy_edge $iterm] {
+        south {set y [expr {[$copy_box yMin] - $clearance - [$diode getHeight]}]}
+        north {set y [expr {[$copy_box yMax] + $clearance}]}
+        west {set x [expr {[$copy_box xMin] - $clearance - [$diode getWidth]}]}
+        east {set x [expr {[$copy_box xMax] + $clearance}]}
+      }
+      set places [list [list $x $y]]
+    } else {
+      set places [lmap gate $gates {[$gate getInst] getLocation}]
+    }
+
+    foreach place $places {
+      set name [regsub -all {[^A-Za-z0-9_]} "antenna_[$copy getName]_[[$iterm getMTerm] getName]_$diodes" _]
+      set inst [odb::dbInst_create $block $diode $name]
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "route: $diodes antenna diodes beside the copies"
+global_connect
+detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/reports/5_congestion.rpt
 

@@ -14,7 +14,10 @@ set corner_views {
   typ  1p20V_25C
   fast 1p32V_m40C
 }
-set corners {slow fast}
+# The port budgets count from the copies' clock tree, whose delay differs by
+# corner, so each session times one corner. Setup and hold are repaired at
+# the slow one, where the copies' registers sit latest.
+set corners slow
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
@@ -23,7 +26,26 @@ foreach corner $corners {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_${corner}_[dict get $corner_views $corner].lib
   read_liberty -corner $corner $views/addax_mep_$corner.lib
 }
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# the antenna repair refills with decap cells, which break the kit's rule M1.b
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
+
+proc pin_shape {iterm} {
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  list [[$shape getTechLayer] getName] [$iterm getBBox]
+}
+
+proc copy_edge {iterm} {
+  set box [$iterm getBBox]
+  set copy_box [[$iterm getInst] getBBox]
+  if {[$box yMin] == [$copy_box yMin]} {
+    return south
+  } elseif {[$box yMax] == [$copy_box yMax]} {
+    return north
+  } elseif {[$box xMin] == [$copy_box xMin]} {
+    return west
+  }
+  return east
+}
 
 proc flow_hook {name} {
   if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/pair_$name.tcl]} {

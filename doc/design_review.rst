@@ -10,8 +10,10 @@ same way. Further faults were found while the specification, the reference
 model and the budgets were written.
 
 Bench runs are runs of ``addax_mep_tb`` with the ``+test`` argument shown.
-``make lanes`` runs the bench at 16, 47 and 96 lanes. A status of planned
-means that the test has not yet been run on the design.
+``make lanes`` runs the RTL against the model at 16, 47, 64 and 96 lanes and
+a whole field at 16 and 64 lanes. The sign-off bench is ``signoff run
+--only lock,design,bench`` at both levels. The statuses come from runs on
+commit 78a8709 and its layout at 57 lanes.
 
 Plan review
 -----------
@@ -35,7 +37,7 @@ Plan review
        Lanes past lag 511 are masked. An overrun sets a sticky bit and flags
        the field.
      - model tests, ``make lanes``, ``+test=overrun``
-     - model tests pass, rest planned
+     - passes (model tests, make lanes, sign-off bench)
    * - Plan review 2, profile bank swapped at field sync. The last data
        segment of a field, correlated until about 12,200 cycles after the
        next field sync, was written into the next field's bank.
@@ -43,9 +45,9 @@ Plan review
      - Each segment is tagged with its field and each drain writes its
        field's bank. A bank passes to the pursuit after its field's last
        drain. A field sync while both banks are owned is ignored and counted.
-     - every bench run against the model, ``+test=fields``. No test forces an
-       early field sync yet.
-     - planned
+     - every bench run against the model, ``+test=fields`` (an early field
+       sync among fields of 1 to 4 segments)
+     - passes (sign-off bench)
    * - Plan review 3, AXI handshake across a reset of one domain. A core
        reset alone left an accepted read unanswered, and a register reset
        alone replayed the last access with reset address and data.
@@ -55,7 +57,7 @@ Plan review
        Either reset clears both ends of the handshake. The minimum reset
        length covers its round trip.
      - ``+test=reset_core``, ``reset_axi``, ``reset_min``
-     - planned
+     - passes (sign-off bench)
    * - Plan review 4, a copy in reset and its neighbours. A reset of copy 2
        in mid-record left copy 3 with a record of the wrong length and
        cleared the pulse register, so copies 3 and 4 lost every pulse.
@@ -64,14 +66,14 @@ Plan review
        record is closed with a closing beat. The pulse register has no reset.
        Chain and timebase outputs change only on clock edges.
      - ``addax_pair_tb``, ``+test=chain``, ``reset_core``
-     - planned
+     - passes (sign-off bench of both levels)
    * - Plan review 5, lane clock gate stops the drain. Gating the whole lane
        bank held the last lags of a segment until the next segment.
      - medium
      - The gate stops only the accumulators and the window. The holding chain
        and the profile adder run until the drain ends.
      - ``+test=workload`` with clock gates, against the model
-     - planned
+     - passes (sign-off bench)
    * - Plan review 6, history read torn and unused entries stale. A
        high-word read after a tracker write paired two fields, and unused
        entries kept data from 32 fields earlier.
@@ -79,33 +81,33 @@ Plan review
      - A low-word read latches all 64 bits. The tracker writes all 32 entries
        of every field. A field counter is readable.
      - ``+test=axi``
-     - planned
+     - passes (sign-off bench)
    * - Plan review 7, profile banks faced away from their logic. About 140
        nets a bank detoured up to 1.3 mm, twice in each read-modify-write.
      - medium
      - The profile banks are MX, pins north, facing the control band.
      - ``tests/check_floorplan``, placed timing of the profile read path in
        ``runs/``
-     - planned
+     - passes (floorplan check; routed setup +0.329 ns)
    * - Plan review 8, seconds and cycle count latched apart. A pulse between
        a field's end and its records stamped the field a second late.
      - low
      - The stamp is latched with the field sync word and travels with the
        field.
      - ``+test=pps``
-     - planned
+     - passes (sign-off bench)
    * - Plan review 9, bands and spine did not fit the macros. Bands of 190 um
        held macros 191.34 um tall, and the spine could not be 390 um wide.
      - low
      - Bands of 192 um, and the spine from x = 805 to 1,095 um.
      - ``tests/check_floorplan``
-     - planned
+     - passes (floorplan check)
    * - Plan review 10, sixteen SRAM clock pins, not ten. A tree built for ten
        sinks missed six, both ports of ring row 1 among them.
      - low
      - All sixteen pins are found by query and counted.
      - clock insertion and skew script, which lists every sink
-     - planned
+     - sign-off clock check passes; own script planned
    * - Plan review 11, lane threshold and throughput figure. 47 lanes fits
        every segment in 9,152 cycles, and 6,656 cycles holds at 64 lanes
        only.
@@ -113,7 +115,7 @@ Plan review
      - Threshold corrected to 47. The figure's limit follows 832 ``P``, up
        to about 72 lanes (specification row 6 below).
      - ``+test=workload`` (``segment_cycles``), ``make lanes``, model tests
-     - model tests pass, rest planned
+     - passes (sign-off bench, make lanes)
 
 Second plan review
 ------------------
@@ -134,7 +136,7 @@ Second plan review
      - Beats carry a ``first`` flag. After a cut and after the copy's own
        reset the merge discards west beats until one carries ``first``.
      - ``+test=chain``, ``reset_core``, ``addax_pair_tb``
-     - planned
+     - passes (sign-off bench of both levels)
    * - Second review 2, a reset cleared the other, running domain
        asynchronously. ``s_axi_awready`` could glitch and a register write
        could be left half done.
@@ -145,16 +147,16 @@ Second plan review
        them.
      - ``+test=reset_min`` (a reset in each cycle of a transfer),
        ``reset_core``, ``reset_axi``
-     - planned
+     - passes (sign-off bench, crossings check)
    * - Second review 3, field end at ``K`` > 1. At 16 lanes segment 312 and
        the next field's segment 0 were correlated back to back, and the
        second overran the ring.
      - high
      - Segment ``m`` is correlated only when ``m mod K = 0`` and
        ``m + K <= 313``, in the scheduler and in the model.
-     - model tests. No bench field is 313 segments long, so the RTL rule is
-       not covered.
-     - model tests pass, RTL open
+     - model tests, ``make lanes`` (a whole field of 313 segments at 16 and
+       64 lanes, which fails without the rule)
+     - passes (model tests, make lanes full-field runs)
    * - Second review 4, stamps before the first loaded pulse. From reset
        until the first pulse that loads ``SECONDS_NEXT``, records were
        stamped wrongly and nothing marked them.
@@ -163,7 +165,7 @@ Second plan review
        is latched with each field's stamp and carried in records (beat 0
        bit 7) and history (bit 59).
      - ``+test=pps``, ``axi``
-     - planned
+     - passes (sign-off bench)
    * - Second review 5, history sweep overlapping the tracker's writes. One
        step of the field counter could not show that a sweep overlapped the
        writes of a field.
@@ -172,7 +174,7 @@ Second plan review
        field, so it is odd while the slot is written. A sweep is accepted
        only with the same even value before and after it.
      - ``+test=axi``
-     - planned
+     - passes (sign-off bench)
 
 Specification and budgets
 -------------------------
@@ -192,20 +194,20 @@ Specification and budgets
      - medium
      - ``f`` = 0 when ``D <= 0``, and ``f`` is otherwise limited to -8 to 8.
      - model tests, ``+test=axi`` (lag window 60 to 330)
-     - model tests pass, RTL planned
+     - passes (model tests, sign-off bench)
    * - Specification 2, unused history entries undefined. Only their valid
        flag was given, so a bench could not compare them.
      - low
      - Entries at or beyond the field's echo count are written as 0.
      - ``+test=axi`` (all 1,024 entries against the model)
-     - planned
+     - passes (sign-off bench)
    * - Specification 3, lane table boundaries. ``K`` was wrong at the
        boundaries. 23 lanes needs 23 passes (19,136 cycles), so ``K`` = 2,
        and 16 to 22 lanes have ``K`` = 3.
      - low
      - Table corrected.
      - model tests
-     - model tests pass
+     - passes (model tests)
    * - Specification 4, overrun rule. The first rule flagged an overrun
        when capture passed ``s - 43 + 3,072`` while a pass of the segment
        remained, which happens at 16 lanes at the nominal rate.
@@ -213,20 +215,20 @@ Specification and budgets
      - The overrun is checked when a pass starts, against the oldest symbol
        that the pass reads.
      - ``make lanes`` at 16 lanes (no overrun), ``+test=overrun``
-     - planned
+     - passes (make lanes, sign-off bench)
    * - Specification 5, short test fields at 16 lanes. A field of 4 segments
        correlates segments 0 and 3, and segment 3 runs back to back with the
        next field's segment 0 and overruns.
      - low
      - The test cases use fields of 6 segments.
      - ``make lanes`` at 16 lanes
-     - planned
+     - passes (make lanes)
    * - Specification 6, segment figure above about 72 lanes. A pass then
        needs more new symbols than capture delivers in 832 cycles, so the
        passes wait and the figure is about 6,300 to 6,400 cycles at 96 lanes,
-       not 832 ``P`` = 4,992. The bench checks 832 ``P``.
+       not 832 ``P`` = 4,992.
      - low
-     - None yet. The bench check and the figure's rule must follow the
-       capture rate above 72 lanes.
+     - The specification gives 832 ``P`` only up to about 72 lanes, and the
+       lane-count bench checks the figure's range.
      - ``make lanes`` at 96 lanes
-     - open
+     - passes (make lanes)

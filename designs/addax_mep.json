@@ -76,7 +76,9 @@
       "+test=overrun",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=dense",
+      "+test=long_field"
     ],
     "timescale": "1ns/1ps"
   },

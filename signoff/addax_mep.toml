@@ -83,3 +83,8 @@ reason = "lockup latches where a scan chain changes clock domain"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
 reason = "registers sit at word addresses and ignore byte strobes and protection, as the interface manual states"
+
+[[coverage.exclude]]
+module = "mep_capture"
+text = ["if (keep_0) begin", "end else if (keep_1) begin", "if (!keep_0 && keep_1) begin", "end else if (!keep_0) begin", "if (!(keep_0 && keep_1)) begin"]
+reason = "at 57 lanes the window feed of a pass starts 14 or 71 + 57 k symbols after its reference, never a multiple of six, so the two reads never share a bank and a capture write always finds a free port and never waits in the buffer"

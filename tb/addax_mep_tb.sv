@@ -344,6 +344,20 @@ module addax_mep_tb;
       fail("the tail of an upstream record was forwarded as a record");
   end
 
+  // slots of whole records in the order they leave the merge
+  bit         upstream_run;
+  bit         log_order;
+  int         order_count;
+  logic [3:0] order_slot [0:7];
+
+  always begin
+    @(posedge clk);
+    if (log_order && record_strobe && record_length == 6 && !record_cut && order_count < 8) begin
+      order_slot[order_count] = record_beats[31:28];
+      order_count++;
+    end
+  end
+
   // pass-through latency, upstream valid to downstream valid
   bit     measure_latency;
   longint latency_in_edge;
@@ -889,6 +903,135 @@ module addax_mep_tb;
       fail("records did not show both states of the time-valid bit");
   endtask
 
+  task automatic run_dense();
+    logic [203:0] record;
+    bit ok;
+    bit consistent;
+    int compared;
+    int mismatches;
+    int nonzero;
+    logic [31:0] low;
+    logic [31:0] high;
+    load_case("dense");
+    bring_up(200.0);
+    configure();
+    u_upstream.name = "upstream records";
+    u_upstream.enabled = 1'b1;
+    u_upstream.slot = 4'd5;
+    u_upstream.check_time = 1'b0;
+    u_sink.known_slots = 16'h0021;
+    u_pps.pulse();
+    u_pps.start(40000 + $urandom_range(5000, 0), 40000);
+    wait_cycles(100);
+    fork
+      u_stream.play_all();
+      begin
+        // upstream records back to back, and local ones held up in a field's burst
+        wait (u_local.received >= 70);
+        upstream_run = 1'b1;
+        fork
+          while (upstream_run) begin
+            record = u_source.make_record(4'd5);
+            u_upstream.push_expected(record, 6);
+            u_source.send_record(record, ok);
+          end
+        join_none
+        wait_cycles(100);
+        u_sink.hold(1300);
+        wait_cycles(1290);
+        order_count = 0;
+        log_order = 1'b1;
+        while (order_count < 5)
+          @(posedge clk);
+        log_order = 1'b0;
+        upstream_run = 1'b0;
+
+        // The first two records may have been chosen before the stall. From then on both
+        // sides wait at every boundary, since at least two local records came during it.
+        $display("dense: slots after the stall %0d %0d %0d %0d %0d",
+                 order_slot[0], order_slot[1], order_slot[2], order_slot[3], order_slot[4]);
+        for (int k = 2; k < 5; k++)
+          if (order_slot[k] == order_slot[k - 1])
+            fail($sformatf("records %0d and %0d after the stall both come from slot %0d",
+                           k - 1, k, order_slot[k]));
+      end
+    join
+    wait_fields_done(case_fields);
+    if (u_upstream.missing() != 0)
+      fail($sformatf("%0d upstream records did not arrive", u_upstream.missing()));
+    u_pps.halt();
+    final_checks(1'b1);
+
+    // whole history after the last field
+    sweep_history(0, 1024, consistent, compared, mismatches);
+    if (!consistent)
+      fail("FIELD_COUNT changed during the final history sweep");
+    $display("dense: %0d history entries compared, %0d mismatches", compared, mismatches);
+    if (compared != 32 * case_fields)
+      fail($sformatf("%0d history entries compared, expected %0d", compared, 32 * case_fields));
+
+    // empty lag window, no echoes but both fields counted
+    // One symbol in 16 cycles is slower than a pass takes them, and passes wait for samples.
+    write_check(LAG_WINDOW, 32'h0000_0001);
+    u_stream.set_rate(1, 16);
+    u_stream.play_field(2, 1'b1);
+    wait_fields_done(case_fields + 2);
+    u_axi.expect_read(DROPPED_FIELDS, 32'h0, "DROPPED_FIELDS after the empty window");
+    nonzero = 0;
+    for (int e = 32 * case_fields; e < 32 * (case_fields + 2); e++) begin
+      u_axi.read_ok(HISTORY + 14'(8 * e), low);
+      u_axi.read_ok(HISTORY + 14'(8 * e + 4), high);
+      if ({high, low} != 64'h0)
+        nonzero++;
+    end
+    if (nonzero != 0)
+      fail($sformatf("%0d history entries of the fields with an empty lag window are not 0", nonzero));
+    if (u_local.received != case_records)
+      fail($sformatf("%0d records, expected %0d and none from the empty window", u_local.received, case_records));
+  endtask
+
+  // a segment past 312 is never correlated and cannot overrun
+  task automatic run_long_field();
+    logic [31:0] value;
+    logic [31:0] high;
+    watchdog_ns = $realtime + period_ns * 700000.0;
+    bring_up(200.0);
+    u_local.compare = 1'b0;
+    u_pps.pulse();
+    wait_cycles(100);
+    u_stream.set_rate(1, 1);
+    fork
+      u_stream.play_field(517, 1'b0);
+      begin
+        wait (u_stream.segments_sent >= 300);
+        u_axi.read_ok(STATUS, value);
+        if (!value[0])
+          fail("STATUS bit 0 clear while segments arrive at one symbol a cycle");
+        wait (u_stream.segments_sent >= 400);
+        u_axi.write_ok(STATUS, 32'h0000_0001);
+        u_axi.read_ok(STATUS, value);
+        if (value[0])
+          fail("STATUS bit 0 still set after writing 1 at segment 400");
+      end
+    join
+    wait_cycles(8000);
+    u_axi.read_ok(STATUS, value);
+    if (value[0])
+      fail("overrun from a segment after segment 312");
+    wait_fields_done(1);
+    u_axi.expect_read(DROPPED_FIELDS, 32'h0, "DROPPED_FIELDS");
+
+    // every round finds a peak at threshold 0, and the field carries its overrun
+    $display("long field: %0d records, %0d with the overrun flag", u_local.unchecked, u_local.overrun_records);
+    if (u_local.unchecked != 32 || u_local.overrun_records != 32)
+      fail($sformatf("%0d records, %0d with the overrun flag, expected 32 and 32",
+                     u_local.unchecked, u_local.overrun_records));
+    u_axi.read_ok(HISTORY + 14'(8 * 31), value);
+    u_axi.read_ok(HISTORY + 14'(8 * 31 + 4), high);
+    if (high[24] != 1'b1 || high[26] != 1'b1)
+      fail($sformatf("history entry 31 high word %h, expected valid and overrun", high));
+  endtask
+
   task automatic run_chain();
     logic [203:0] record;
     logic [203:0] tail;
@@ -1304,6 +1447,9 @@ module addax_mep_tb;
     traffic_busy = 1'b0;
     traffic_count = 0;
     measure_latency = 1'b0;
+    upstream_run = 1'b0;
+    log_order = 1'b0;
+    order_count = 0;
     latency_in_edge = -1;
     latency_out_edge = -1;
     core_low_edges = 0;
@@ -1343,6 +1489,8 @@ module addax_mep_tb;
       "reset_core": run_reset_core();
       "reset_axi":  run_reset_axi();
       "reset_min":  run_reset_min();
+      "dense":      run_dense();
+      "long_field": run_long_field();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -16,6 +16,7 @@ module mep_stream_driver #(
   int          symbol_count;
   int          next_symbol;
   int          field_syncs_sent;
+  int          segments_sent;
   longint      rate_num;
   longint      rate_den;
   bit          stop_request;
@@ -32,6 +33,7 @@ module mep_stream_driver #(
     symbol_count = 0;
     next_symbol = 0;
     field_syncs_sent = 0;
+    segments_sent = 0;
     rate_num = 10762238;
     rate_den = 125000000;
     stop_request = 1'b0;
@@ -118,6 +120,44 @@ module mep_stream_driver #(
     stop_request = 1'b1;
     while (busy)
       @(posedge clk);
+  endtask
+
+  // random field of the given length, then the next field sync segment cut after 540 symbols
+  task automatic play_field(input int segments, input bit odd);
+    longint phase;
+    logic [31:0] word;
+    int total;
+    int index;
+    phase = rate_den - rate_num;
+    total = 832 * segments + 540;
+    index = 0;
+    busy = 1'b1;
+    stop_request = 1'b0;
+    segments_sent = 0;
+    while (index < total && !stop_request) begin
+      next_cycle();
+      phase += rate_num;
+      if (phase >= rate_den) begin
+        phase -= rate_den;
+        word = $urandom;
+        word[31:27] = 5'b00000;
+        word[29] = (index < 832 * segments) ? odd : !odd;
+        if (index % 832 == 0) begin
+          word[27] = 1'b1;
+          word[28] = (index == 0) || (index == 832 * segments);
+          segments_sent++;
+        end
+        if (word[28])
+          field_syncs_sent++;
+        put_word(word);
+        index++;
+      end else begin
+        put_idle();
+      end
+    end
+    next_cycle();
+    put_idle();
+    busy = 1'b0;
   endtask
 
   // random samples in segments of 832 with a field sync every fourth segment

@@ -76,7 +76,12 @@
     "plusargs": [
       "+test=merge",
       "+test=reset_west",
-      "+test=reset_east"
+      "+test=reset_east",
+      "+test=history",
+      "+test=dropped",
+      "+test=dense",
+      "+test=resets",
+      "+test=long_field"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,10 +36,19 @@ module addax_pair_tb;
   real  period_ns;
   real  axi_phase_ns;
 
+  // resets fall after time 0, so that registers behind a closed clock gate
+  // see the edge from any start state
   initial begin
+    west_rst_n = 1'b1;
+    east_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    #0.5;
     west_rst_n = 1'b0;
     east_rst_n = 1'b0;
     axi_rst_n = 1'b0;
+  end
+
+  initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.0;
     if (!$value$plusargs("axi_phase_ns=%f", axi_phase_ns))

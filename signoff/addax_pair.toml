@@ -34,3 +34,8 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "mep_capture"
+text = ["if (keep_0) begin", "end else if (keep_1) begin", "if (!keep_0 && keep_1) begin", "end else if (!keep_0) begin", "if (!(keep_0 && keep_1)) begin"]
+reason = "at 57 lanes the window feed of a pass starts 14 or 71 + 57 k symbols after its reference, never a multiple of six, so the two reads never share a bank and a capture write always finds a free port and never waits in the buffer"

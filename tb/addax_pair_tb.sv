@@ -8,7 +8,9 @@
 module addax_pair_tb;
 
   localparam logic [13:0] ID = 14'h0000;
+  localparam logic [13:0] CONFIG = 14'h0004;
   localparam logic [13:0] SLOT = 14'h0008;
+  localparam logic [13:0] SEGMENT_CYCLES = 14'h0034;
   localparam logic [13:0] LAG_WINDOW = 14'h000C;
   localparam logic [13:0] THRESHOLD_LO = 14'h0010;
   localparam logic [13:0] THRESHOLD_HI = 14'h0014;
@@ -645,6 +647,18 @@ module addax_pair_tb;
 
   task automatic check_dropped(input bit west_exact, input bit east_exact);
     logic [31:0] value;
+    int lanes;
+    int passes;
+    int step;
+    // lane count and segment figure, both copies being one macro
+    lanes = int'(west_config[7]);
+    if (lanes > 0) begin
+      passes = (512 + lanes - 1) / lanes;
+      step = (832 * passes + 9659) / 9660;
+      u_west_axi.expect_read(CONFIG, {8'h00, 8'(step), 8'(passes), 8'(lanes)}, "west CONFIG");
+      u_east_axi.expect_read(CONFIG, {8'h00, 8'(step), 8'(passes), 8'(lanes)}, "east CONFIG");
+      u_west_axi.expect_read(SEGMENT_CYCLES, 32'(832 * passes), "west SEGMENT_CYCLES");
+    end
     if (west_exact)
       u_west_axi.expect_read(DROPPED_RECORDS, 32'h0, "west DROPPED_RECORDS");
     if (east_exact)

@@ -109,19 +109,29 @@ bench:
 lanes:
 	tb/lanes/run.sh
 
-ci-function: FUNCTION_CHECKS = lock,design,bench,mutants
-ci-function: bench
+# both levels side by side, each on its share of the cores
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# layout through detailed routing, judged by the sign-off command's layout and timing checks
-LAYOUT_CHECKS ?= placement,macros,grid,routing,sdc,constrained,exceptions,slack
+ci-function:
+	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
+	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
+	wait $$mep; mep=$$?; \
+	test $$mep -eq 0 -a $$pair -eq 0
+
+# both levels through detailed routing, judged by the sign-off command's layout and timing checks
+LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 
 ci-flow: $(MEP_PNR)/5_route.odb
-	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout_mep
+	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep
+	$(MAKE) pair-route
+	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair
 
 ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep
+	$(MAKE) pair-place
+	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair
 
 ci-floorplan: check-floorplan
 
@@ -144,3 +154,16 @@ xprop: $(NETSIM_NETLIST)
 	$(NETSIM_RUN) top=xprop_tb files="$(KIT_MODELS) tests/xprop/xprop_tb.sv" netlist=$(NETSIM_NETLIST) \
 	  defines=FUNCTIONAL plusargs="$(XPROP_PLUSARGS)" out=$(NETSIM_DIR)/xprop \
 	  expect="xprop: PASS" threads=$(THREADS)
+
+# whole sign-off of both levels from a clean checkout, and the project's own checks
+.PHONY: signoff signoff-mep signoff-pair own-checks
+
+signoff: signoff-mep signoff-pair own-checks
+
+signoff-mep: $(SYNTH_DIR)/synth.v views
+	signoff run signoff/addax_mep.toml -j $(SIGNOFF_CORES)
+
+signoff-pair: signoff-mep pair-gds
+	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES)
+
+own-checks: check-floorplan check-clock-tree check-liberty scan-shift xprop lanes pair-flat-timing

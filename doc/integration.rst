@@ -139,23 +139,28 @@ copies falls into those paths. Scan shifts at 50 MHz on eight chains with
 Hand-off views
 --------------
 
-The views are built by make from the routed database of the macro. None of
-them has been built yet.
+``make views`` builds the views under ``build/addax_mep/views`` from the
+routed database, one timing session a corner, from constraints without the
+driving-cell lines. ``make gds`` merges the layout into
+``build/addax_mep/pnr/final.gds``.
 
-======================== ========================================== ========
-view                     contents                                   status
-======================== ========================================== ========
-GDS                      layout, merged with the kit's cells and    open
-                         SRAMs
-LEF                      abstract with pins and blockages           open
-Liberty, slow            1.08 V, 125 C                              open
-Liberty, typical         1.20 V, 25 C                               open
-Liberty, fast            1.32 V (cells at -40 C, SRAMs at -55 C)    open
-netlist                  Verilog, after routing                     open
-SPEF                     parasitics of the routed macro             open
-SDC                      constraints of the macro, by mode          open
-======================== ========================================== ========
+================ ===================================================================
+view             contents
+================ ===================================================================
+GDS              layout merged with the kit's cells and SRAMs, with metal fill on Metal1 to
+                 Metal5 and TopMetal1 (0.42 um gap, 3 um on TopMetal1), none in the keep-out
+                 on Metal1 to Metal4 or over the banks
+LEF              abstract with pins, obstructions and the keep-out left open on Metal1 to Metal4
+Liberty          ``addax_mep_slow.lib`` (1.08 V, 125 C), ``addax_mep_typ.lib`` (1.20 V, 25 C),
+                 ``addax_mep_fast.lib`` (1.32 V, cells at -40 C)
+netlist          ``addax_mep.v``, after routing, fill and decap cells left out
+SPEF             one a corner, capacitance scaled by 1.12 at slow and 0.88 at fast
+SDC              ``addax_mep_func.sdc`` and ``addax_mep_shift.sdc``
+================ ===================================================================
 
-Each Liberty model must agree with the macro's own analysis to within 50 ps
-at every port. The pair level, two copies abutted, closes timing from these
-models.
+``make check-liberty`` compares every port's arcs of each model with the
+routed macro's own analysis under the specification's driver and load, and
+fails beyond 50 ps. At 57 lanes all 243 data ports agree within 20 ps (worst
+at ``chain_in_data[7]`` setup) and the clock latency arcs within 3 ps. The
+extraction does not see the fill, so the views leave out its coupling. The
+pair level closes timing from these models.

@@ -427,3 +427,11 @@ at 50 MHz and differ in length by at most one flip-flop per hundred. A chain
 stays in one clock domain or changes domain only through a lockup latch, and
 no chain ends on a synchronizer's first stage. The SRAMs are not in any chain
 and are held idle in shift.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 271ac3d with ``LANES`` = 57, where the macro
+places 110,488 cells (114,769 after the clock tree, repair and routing, fill
+aside). From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the coverage check runs with every landing.

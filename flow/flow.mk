@@ -90,6 +90,43 @@ check-floorplan: $(MEP_PNR)/3_place.odb
 layout-picture: $(MEP_PNR)/3_place.odb
 	DEF_FILE=$(MEP_PNR)/3_place.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) $(MEP_FLOW)/picture.tcl
 
+# hand-off views: the abstract and timing views above, parasitics by corner,
+# netlist, constraints by mode and the GDS with fill
+PYTHON_EXE ?= python3
+MEP_CORNERS := slow typ fast
+MEP_CHECK_DEF ?= $(MEP_PNR)/final.def
+MEP_CHECKS ?= build/addax_mep/checks
+MEP_SPEFS := $(foreach corner,$(MEP_CORNERS),$(MEP_VIEWS)/addax_mep_$(corner).spef)
+MEP_NETLIST_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.v addax_mep_func.sdc addax_mep_shift.sdc)
+
+$(MEP_SPEFS): $(MEP_VIEWS)/addax_mep_%.spef: $(MEP_VIEWS)/addax_mep_%.lib
+$(MEP_NETLIST_VIEWS): $(MEP_VIEWS)/addax_mep_slow.lib
+
+$(MEP_PNR)/final.gds: $(MEP_PNR)/5_route.odb $(MEP_FLOW)/gds.py
+	@mkdir -p $(MEP_PNR)/logs
+	$(PYTHON_EXE) $(MEP_FLOW)/gds.py def=$(MEP_PNR)/final.def top=addax_mep keepout=$(MEP_KEEPOUT_SIZE) out=$@ \
+	  > $(MEP_PNR)/logs/6_gds.log 2>&1 || { tail -20 $(MEP_PNR)/logs/6_gds.log; exit 1; }
+	@grep '^gds:' $(MEP_PNR)/logs/6_gds.log
+
+.PHONY: views gds check-clock-tree check-liberty
+views: mep-views $(MEP_SPEFS) $(MEP_NETLIST_VIEWS) $(MEP_PNR)/final.gds
+gds: $(MEP_PNR)/final.gds
+
+# insertion delay and skew over every register and macro clock pin
+check-clock-tree: $(MEP_SPEFS)
+	@mkdir -p $(MEP_CHECKS)
+	$(MEP_ENV) CORNERS="$(MEP_CORNERS)" DEF_FILE=$(MEP_CHECK_DEF) VIEWS_DIR=$(MEP_VIEWS) $(PNR) -exit -no_init \
+	  -threads $(THREADS) -log $(MEP_CHECKS)/clock_tree.log tests/check_clock_tree.tcl
+
+# each corner's model against the routed macro, one session a corner
+check-liberty: mep-views $(MEP_SPEFS)
+	@mkdir -p $(MEP_CHECKS)
+	@status=0; for corner in $(MEP_CORNERS); do \
+	  echo "check_liberty.tcl at $$corner"; \
+	  $(MEP_ENV) CORNERS=$$corner DEF_FILE=$(MEP_CHECK_DEF) VIEWS_DIR=$(MEP_VIEWS) CHECK_DIR=$(MEP_CHECKS) $(PNR) -exit -no_init \
+	    -threads $(THREADS) -log $(MEP_CHECKS)/liberty_$$corner.log tests/check_liberty.tcl || status=1; \
+	done; exit $$status
+
 # the pair: two hardened copies abutted west to east
 PAIR_NETLIST ?= build/addax_pair/synth/synth.v
 PAIR_SDC ?= constraints/addax_pair.sdc

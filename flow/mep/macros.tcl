@@ -53,7 +53,10 @@ set field_east [on_sites [expr {$core_east - $field_width - 0.48}]]
 # 940 of every 1,436 um left between the ring and the history row
 set row1 [on_tracks $core_south]
 set row2 [on_tracks [expr {$row1 + $ring_height + 280.0}]]
-set row3 [on_tracks [expr {$row2 + $ring_height}]]
+# Back to back, the banks' edge wells stood closer than the kit's 1.8 um
+# PWell width between NWells of different nets (NW.b1), so a 2.52 um gap
+# parts them.
+set row3 [on_tracks [expr {$row2 + $ring_height + 2.52}]]
 set lanes_south [expr {$row3 + $ring_height}]
 set history_row [expr {0.42 * floor(($core_north - $field_height) / 0.42)}]
 set lanes_height [expr {($history_row - $lanes_south - $field_height) * 940.0 / 1436.0}]

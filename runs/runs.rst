@@ -19,7 +19,12 @@ route, hold margin 0.1 ns, sign-off          64      route    +0.637   0       +
 route, scan ports in clk, sign-off           64      route    +0.344   0       +0.070   0     0      place_route_first
 lane count trial                             57      place    +0.35    0       n/a      n/a   n/a    lanes_choice
 route at 57 lanes, sign-off layout checks    57      route    +0.329   0       +0.061   0     0      layout_57
+whole sign-off of the macro                  57      signoff  +0.329   0       +0.061   0     0*     signoff_mep_first
+pair, first layout, old budgets              57      route    -0.74    n/a     -1.89    0     0      pair_layout
+pair, budgets from the copies                57      route    +1.13    0       +0.17    0     0      pair_layout
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
+
+``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
 
 ``e`` marks the synthesis tool's own estimate. Areas: 1.77 mm2 of cells at
 the first synthesis and 2.08 mm2 routed at 57 lanes.

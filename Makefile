@@ -122,16 +122,18 @@ ci-function:
 LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 
 ci-flow: $(MEP_PNR)/5_route.odb
-	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep
-	$(MAKE) pair-route
-	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair
+	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
+	$(MAKE) mep-views pair-route && \
+	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
+	test $$mep -eq 0 -a $$pair -eq 0
 
 ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
-	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep
-	$(MAKE) pair-place
-	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair
+	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
+	$(MAKE) mep-views pair-place && \
+	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
+	test $$mep -eq 0 -a $$pair -eq 0
 
 ci-floorplan: check-floorplan
 

@@ -16,6 +16,7 @@ figure                             rows abutted         rows parted
 ================================== ==================== ====================
 setup slack, func, slow            +0.329 ns            passes (slack check)
 routing, antenna, LVS              pass                 pass
+DRC (kit deck)                     264 NW.b1            clean
 slew at SRAM pins                  pass                 2 pins over
 clock insertion, own script, slow  2.475 ns             2.079 ns
 clock skew, own script, slow       0.558 ns             0.611 ns
@@ -27,5 +28,5 @@ Two misses came with the new layout. Ring bank 3's ``B_ADDR[8]`` and
 the bank's 0.595 ns, and the clock skew over every register and the sixteen
 SRAM clock pins is 0.611 ns, because bank 5's ``B_CLK`` arrives at 1.467 ns
 while the tree builder bounds the skew of the registers alone. Both stand in
-the pending list. The DRC of this layout had not finished when this record
-was written, so the NW.b1 fix is not yet confirmed by the kit's deck.
+the pending list. The kit's DRC deck finds nothing on this layout (the drc
+check passed its rule items in 3,035 s), so the NW.b1 markers are gone.

@@ -8,7 +8,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $results/reports/5_congestion.rpt -verbose
 
+# routed wires run longer than placement's estimate: a bank's address pin
+# reached 0.79 ns of slew against its 0.595 ns limit, so slew and
+# capacitance are repaired again on global-route parasitics with a margin
 estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

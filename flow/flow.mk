@@ -181,8 +181,8 @@ $(PAIR_PNR)/reports/5_route_fast.rpt: $(PAIR_PNR)/5_route.odb $(MEP_VIEWS)/addax
 # layout stream, with the copies' own stream merged in
 $(PAIR_PNR)/final.gds: $(PAIR_PNR)/5_route.odb $(MEP_PNR)/final.gds $(MEP_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py
 	python3 $(PAIR_FLOW)/gds.py def=$(PAIR_PNR)/final.def copy_lef=$(MEP_VIEWS)/addax_mep.lef \
-	  copy_gds=$(MEP_PNR)/final.gds out=$@.new
-	mv $@.new $@
+	  copy_gds=$(MEP_PNR)/final.gds out=$(@:.gds=.new.gds)
+	mv $(@:.gds=.new.gds) $@
 
 # flat timing of the routed pair against its timing from the copies' models
 PAIR_TIMING := build/addax_pair/timing

@@ -11,7 +11,7 @@ detailed_placement
 # the router's check passes, since the abstract leaves some copy inputs
 # without a gate area. A diode stands beside each copy input that a wire of
 # the pair reaches, and beside each gate that a copy output drives. The nets
-# between the copies have no wire and need none.
+# between the copies join by abutment and need none.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -69,6 +69,39 @@ global_connect
 detailed_route -output_drc $results/reports/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 check_antennas -report_file $results/reports/5_antennas.rpt
+
+# The chain and timebase nets join the copies where their pins abut. Each
+# gets a wire of its pins' layer from one pin's centre to the other's, which
+# lies inside the two pin shapes and adds no metal to the stream, so that
+# the nets carry extracted parasitics like every other.
+set abutted 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [$net getWire] ne "NULL"} continue
+  if {![[[[lindex $iterms 0] getInst] getMaster] isBlock] ||
+      ![[[[lindex $iterms 1] getInst] getMaster] isBlock]} continue
+  lassign [pin_shape [lindex $iterms 0]] layer_a box_a
+  lassign [pin_shape [lindex $iterms 1]] layer_b box_b
+  set y_a [expr {([$box_a yMin] + [$box_a yMax]) / 2}]
+  set y_b [expr {([$box_b yMin] + [$box_b yMax]) / 2}]
+  if {$layer_a ne $layer_b || $y_a != $y_b || [$box_a xMax] != [$box_b xMin]} {
+    error "route: [$net getName] joins the copies without abutting pins"
+  }
+  set layer [[$block getTech] findLayer $layer_a]
+  if {[$layer getWidth] > [$box_a dy]} {
+    error "route: [$net getName] has pins narrower than a wire of $layer_a"
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [expr {([$box_a xMin] + [$box_a xMax]) / 2}] $y_a
+  $encoder addITerm [lindex $iterms 0]
+  $encoder addPoint [expr {([$box_b xMin] + [$box_b xMax]) / 2}] $y_b
+  $encoder addITerm [lindex $iterms 1]
+  $encoder end
+  incr abutted
+}
+puts "route: $abutted nets joined by abutment carry a wire inside their pins"
 
 flow_hook route
 save_stage 5_route

@@ -58,21 +58,32 @@ source /opt/signoff/sdc.tcl
 
 # The pair has no register of its own, and the helper leaves the copies out
 # of the mean arrival. Behind the tree, budgets count from the copy's clock
-# pin plus the tree inside the copy, midway between the earliest and the
-# latest register that its model gives, derated as the pair's own tree is.
-# With ideal clocks the timer already puts the copies' registers at the edge.
-proc latency_midpoint {clock internal} {
-  set command [list report_clock_latency -clock $clock -digits 4]
-  if {$internal} {
-    lappend command -include_internal_latency
-  }
-  with_output_to_variable text $command
-  foreach line [split [string range $text [string first "rise -> rise" $text] end] \n] {
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
-      return [expr {($early + $late) / 2.0}]
+# pin plus the copy's own mean arrival at its registers, which the macro's
+# views give beside each model, derated as the pair's own tree is. With ideal
+# clocks the timer already puts the copies' registers at the edge.
+proc copy_mean_arrival {clock} {
+  set files {}
+  set libraries [sta::liberty_library_iterator]
+  while {[$libraries has_next]} {
+    set library [$libraries next]
+    if {[string match addax_mep_* [$library name]]} {
+      lappend files [file rootname [$library filename]].clocks
     }
   }
-  error "no latency of $clock in the report"
+  $libraries finish
+  # the tree inside a copy differs by corner, and a delay has one value
+  if {[llength $files] != 1} {
+    error "the copies' clock arrival needs one model of addax_mep, not [llength $files]: time one corner a session"
+  }
+  set channel [open [lindex $files 0]]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[llength $line] == 2 && [lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
+  }
+  error "no mean arrival of $clock in [lindex $files 0]"
 }
 
 array unset ::copy_clocks
@@ -83,11 +94,7 @@ proc copy_clock {clock copy} {
   set words [at_mean_arrival $clock]
   set inside 0.0
   if {[llength $words] == 2 && [[lindex [get_clocks $clock] 0] is_propagated]} {
-    # the tree inside a copy differs by corner, and a delay has one value
-    if {[llength [sta::scenes]] > 1} {
-      error "the copies' clock latency differs by corner: time one corner a session"
-    }
-    set inside [expr {[latency_midpoint $clock 1] - [latency_midpoint $clock 0]}]
+    set inside [copy_mean_arrival $clock]
     lappend words -reference_pin [get_pins $copy/$clock]
   }
   set ::copy_clocks($clock,$copy) [list $words $inside]

@@ -156,7 +156,15 @@ Liberty          ``addax_mep_slow.lib`` (1.08 V, 125 C), ``addax_mep_typ.lib`` (
 netlist          ``addax_mep.v``, after routing, fill and decap cells left out
 SPEF             one a corner, capacitance scaled by 1.12 at slow and 0.88 at fast
 SDC              ``addax_mep_func.sdc`` and ``addax_mep_shift.sdc``
+clock arrival    ``addax_mep_slow.clocks``, ``addax_mep_typ.clocks``, ``addax_mep_fast.clocks``:
+                 the mean clock arrival at the macro's registers for each clock, from its
+                 clock pin, with a 0.06 ns transition at that pin
 ================ ===================================================================
+
+A model states the earliest and the latest register of each clock, but the
+macro's port budgets count from the mean arrival at its registers. A top
+that budgets its ports against a copy counts from the copy's clock pin plus
+that mean, as the pair's constraints do.
 
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and

@@ -70,6 +70,7 @@ $(MEP_VIEWS)/addax_mep_%.lib: $(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/vi
 	  -log $(MEP_PNR)/logs/6_views_$*.log $(MEP_FLOW)/views.tcl
 
 $(MEP_VIEWS)/addax_mep.lef: $(MEP_VIEWS)/addax_mep_slow.lib
+$(MEP_VIEWS)/addax_mep_%.clocks: $(MEP_VIEWS)/addax_mep_%.lib
 
 .PHONY: flow-settings
 flow-settings:
@@ -80,7 +81,7 @@ mep-pdn: $(MEP_PNR)/2_pdn.odb
 mep-place: $(MEP_PNR)/3_place.odb
 mep-cts: $(MEP_PNR)/4_cts.odb
 mep-route: $(MEP_PNR)/5_route.odb
-mep-views: $(addprefix $(MEP_VIEWS)/,addax_mep.lef addax_mep_slow.lib addax_mep_typ.lib addax_mep_fast.lib)
+mep-views: $(addprefix $(MEP_VIEWS)/,addax_mep.lef $(foreach corner,slow typ fast,addax_mep_$(corner).lib addax_mep_$(corner).clocks))
 
 # the placed design, and the routed one once it is there
 check-floorplan: $(MEP_PNR)/3_place.odb
@@ -157,7 +158,7 @@ define pair_stage
 	$(PAIR_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/$(1).log $(PAIR_FLOW)/$(2).tcl
 endef
 
-PAIR_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.lef addax_mep_slow.lib addax_mep_fast.lib)
+PAIR_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.lef $(foreach corner,slow typ fast,addax_mep_$(corner).lib addax_mep_$(corner).clocks))
 
 $(PAIR_PNR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_VIEWS) $(PAIR_SETUP) $(PAIR_FLOW)/floorplan.tcl
 	$(call pair_stage,1_floorplan,floorplan)

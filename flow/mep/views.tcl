@@ -38,6 +38,22 @@ read_spef $spef
 
 write_timing_model -corner $corner -library_name addax_mep_$corner $views/addax_mep_$corner.lib
 
+# A model keeps the earliest and latest register of each clock, not the mean
+# arrival from which the macro's port budgets count. The mean at this corner
+# stands beside the model, for the constraints of a top that holds copies.
+# It is taken at the clock transition that a top's tree gives the clock pins
+# (the pair's: 0.053 to 0.056 ns at slow), since an ideal edge reads it about
+# 30 ps early.
+set clock_pin_transition 0.06
+set_input_transition $clock_pin_transition [get_ports {clk axi_clk}]
+set arrivals [open $views/addax_mep_$corner.clocks w]
+puts $arrivals "# mean clock arrival at the registers (ns), addax_mep at $corner with a\
+  $clock_pin_transition ns transition at the clock pins, written by views.tcl"
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+  puts $arrivals "$clock [format %.4f [mean_clock_arrival $clock]]"
+}
+close $arrivals
+
 # the other views come from the slow session alone
 if {$corner ne "slow"} {
   exit

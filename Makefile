@@ -162,10 +162,13 @@ xprop: $(NETSIM_NETLIST)
 
 signoff: signoff-mep signoff-pair own-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-mep: $(SYNTH_DIR)/synth.v views
-	signoff run signoff/addax_mep.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/addax_mep.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-pair: signoff-mep pair-gds
-	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-clock-tree check-liberty scan-shift xprop lanes pair-flat-timing

@@ -1,5 +1,15 @@
 include tools/tools.mk
 
+# A step is redone when the content of its inputs changes, not their dates.
+# It depends on a list of its inputs' checksums, which is rewritten only when
+# one of them differs. $(call inputs,LIST,FILES) defines LIST.
+define inputs
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 .PHONY: lint synth
 .DELETE_ON_ERROR:
 
@@ -47,7 +57,8 @@ $(SYNTH_DIR)/lanes: FORCE
 	@echo '$(LANES)' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(MACRO_RTL) $(MACRO_SDC) tools/synth.tcl tools/tools.mk
+$(eval $(call inputs,$(SYNTH_DIR)/inputs,$(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(MACRO_RTL) $(MACRO_SDC) tools/synth.tcl tools/tools.mk))
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) top=addax_mep files=$(SYNTH_DIR)/rtl.f sdc=$(MACRO_SDC) out=$(SYNTH_DIR) \
 	  libs="$(SLOW_LIBS)" lefs="$(LEFS)" threads=$(THREADS) $(if $(LANES),parameters=LANES=$(LANES)) \
@@ -68,8 +79,9 @@ $(PAIR_SYNTH_DIR)/rtl.f:
 	@mkdir -p $(@D)
 	@echo rtl/addax_pair.sv > $@
 
-$(PAIR_SYNTH_DIR)/synth.v: $(PAIR_SYNTH_DIR)/rtl.f rtl/addax_pair.sv $(PAIR_SYNTH_SDC) $(PAIR_SYNTH_LIBS) \
-    $(MEP_VIEWS)/addax_mep.lef tools/synth.tcl tools/tools.mk
+$(eval $(call inputs,$(PAIR_SYNTH_DIR)/inputs,$(PAIR_SYNTH_DIR)/rtl.f rtl/addax_pair.sv $(PAIR_SYNTH_SDC) $(PAIR_SYNTH_LIBS) \
+    $(MEP_VIEWS)/addax_mep.lef tools/synth.tcl tools/tools.mk))
+$(PAIR_SYNTH_DIR)/synth.v: $(PAIR_SYNTH_DIR)/inputs
 	rm -rf $(PAIR_SYNTH_DIR)/stages
 	$(SYNTH_RUN) top=addax_pair files=$(PAIR_SYNTH_DIR)/rtl.f sdc=$(PAIR_SYNTH_SDC) out=$(PAIR_SYNTH_DIR) \
 	  libs="$(PAIR_SYNTH_LIBS)" lefs="$(PAIR_SYNTH_LEFS)" threads=$(THREADS) \

@@ -1,3 +1,16 @@
+# A step is redone when the content of its inputs changes, not their dates.
+# It depends on a list of its inputs' checksums, which is rewritten only when
+# one of them differs. $(call inputs,LIST,FILES) defines LIST.
+ifndef inputs
+define inputs
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+endif
+FORCE:
+
 PNR ?= openroad
 PNR_HOOKS ?=
 THREADS ?= 4
@@ -46,25 +59,31 @@ define mep_stage
 	$(MEP_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(MEP_PNR)/logs/$(1).log $(MEP_FLOW)/$(2).tcl
 endef
 
-$(MEP_PNR)/1_floorplan.odb: $(MEP_NETLIST) $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl)
+$(eval $(call inputs,$(MEP_PNR)/inputs/1_floorplan,$(MEP_NETLIST) $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl)))
+$(MEP_PNR)/1_floorplan.odb: $(MEP_PNR)/inputs/1_floorplan
 	$(call mep_stage,1_floorplan,floorplan)
 
-$(MEP_PNR)/2_pdn.odb: $(MEP_PNR)/1_floorplan.odb $(MEP_SETUP) $(MEP_FLOW)/pdn.tcl
+$(eval $(call inputs,$(MEP_PNR)/inputs/2_pdn,$(MEP_PNR)/1_floorplan.odb $(MEP_SETUP) $(MEP_FLOW)/pdn.tcl))
+$(MEP_PNR)/2_pdn.odb: $(MEP_PNR)/inputs/2_pdn
 	$(call mep_stage,2_pdn,pdn)
 
-$(MEP_PNR)/3_place.odb: $(MEP_PNR)/2_pdn.odb $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,place.tcl scan_stitch.tcl pins.tcl)
+$(eval $(call inputs,$(MEP_PNR)/inputs/3_place,$(MEP_PNR)/2_pdn.odb $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,place.tcl scan_stitch.tcl pins.tcl)))
+$(MEP_PNR)/3_place.odb: $(MEP_PNR)/inputs/3_place
 	$(call mep_stage,3_place,place)
 
-$(MEP_PNR)/4_cts.odb: $(MEP_PNR)/3_place.odb $(MEP_SETUP) $(MEP_FLOW)/cts.tcl
+$(eval $(call inputs,$(MEP_PNR)/inputs/4_cts,$(MEP_PNR)/3_place.odb $(MEP_SETUP) $(MEP_FLOW)/cts.tcl))
+$(MEP_PNR)/4_cts.odb: $(MEP_PNR)/inputs/4_cts
 	$(call mep_stage,4_cts,cts)
 
-$(MEP_PNR)/5_route.odb: $(MEP_PNR)/4_cts.odb $(MEP_SETUP) $(MEP_FLOW)/route.tcl
+$(eval $(call inputs,$(MEP_PNR)/inputs/5_route,$(MEP_PNR)/4_cts.odb $(MEP_SETUP) $(MEP_FLOW)/route.tcl))
+$(MEP_PNR)/5_route.odb: $(MEP_PNR)/inputs/5_route
 	$(call mep_stage,5_route,route)
 
 # abstract and timing views of the routed macro, one session a corner
 MEP_VIEWS ?= build/addax_mep/views
 
-$(MEP_VIEWS)/addax_mep_%.lib: $(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/views.tcl
+$(eval $(call inputs,$(MEP_PNR)/inputs/6_views,$(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/views.tcl))
+$(MEP_VIEWS)/addax_mep_%.lib: $(MEP_PNR)/inputs/6_views
 	@mkdir -p $(MEP_VIEWS)
 	$(MEP_ENV) CORNERS=$* VIEWS_DIR=$(MEP_VIEWS) $(PNR) -exit -no_init -threads $(THREADS) \
 	  -log $(MEP_PNR)/logs/6_views_$*.log $(MEP_FLOW)/views.tcl
@@ -103,7 +122,8 @@ MEP_NETLIST_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.v addax_mep_func.sdc ad
 $(MEP_SPEFS): $(MEP_VIEWS)/addax_mep_%.spef: $(MEP_VIEWS)/addax_mep_%.lib
 $(MEP_NETLIST_VIEWS): $(MEP_VIEWS)/addax_mep_slow.lib
 
-$(MEP_PNR)/final.gds: $(MEP_PNR)/5_route.odb $(MEP_FLOW)/gds.py
+$(eval $(call inputs,$(MEP_PNR)/inputs/6_gds,$(MEP_PNR)/5_route.odb $(MEP_FLOW)/gds.py))
+$(MEP_PNR)/final.gds: $(MEP_PNR)/inputs/6_gds
 	@mkdir -p $(MEP_PNR)/logs
 	$(PYTHON_EXE) $(MEP_FLOW)/gds.py def=$(MEP_PNR)/final.def top=addax_mep keepout=$(MEP_KEEPOUT_SIZE) out=$@ \
 	  > $(MEP_PNR)/logs/6_gds.log 2>&1 || { tail -20 $(MEP_PNR)/logs/6_gds.log; exit 1; }
@@ -160,27 +180,34 @@ endef
 
 PAIR_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.lef $(foreach corner,slow typ fast,addax_mep_$(corner).lib addax_mep_$(corner).clocks))
 
-$(PAIR_PNR)/1_floorplan.odb: $(PAIR_NETLIST) $(PAIR_VIEWS) $(PAIR_SETUP) $(PAIR_FLOW)/floorplan.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/1_floorplan,$(PAIR_NETLIST) $(PAIR_VIEWS) $(PAIR_SETUP) $(PAIR_FLOW)/floorplan.tcl))
+$(PAIR_PNR)/1_floorplan.odb: $(PAIR_PNR)/inputs/1_floorplan
 	$(call pair_stage,1_floorplan,floorplan)
 
-$(PAIR_PNR)/2_pdn.odb: $(PAIR_PNR)/1_floorplan.odb $(PAIR_SETUP) $(PAIR_FLOW)/pdn.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/2_pdn,$(PAIR_PNR)/1_floorplan.odb $(PAIR_SETUP) $(PAIR_FLOW)/pdn.tcl))
+$(PAIR_PNR)/2_pdn.odb: $(PAIR_PNR)/inputs/2_pdn
 	$(call pair_stage,2_pdn,pdn)
 
-$(PAIR_PNR)/3_place.odb: $(PAIR_PNR)/2_pdn.odb $(PAIR_SETUP) $(PAIR_FLOW)/place.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/3_place,$(PAIR_PNR)/2_pdn.odb $(PAIR_SETUP) $(PAIR_FLOW)/place.tcl))
+$(PAIR_PNR)/3_place.odb: $(PAIR_PNR)/inputs/3_place
 	$(call pair_stage,3_place,place)
 
-$(PAIR_PNR)/4_cts.odb: $(PAIR_PNR)/3_place.odb $(PAIR_SETUP) $(PAIR_FLOW)/cts.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/4_cts,$(PAIR_PNR)/3_place.odb $(PAIR_SETUP) $(PAIR_FLOW)/cts.tcl))
+$(PAIR_PNR)/4_cts.odb: $(PAIR_PNR)/inputs/4_cts
 	$(call pair_stage,4_cts,cts)
 
-$(PAIR_PNR)/5_route.odb: $(PAIR_PNR)/4_cts.odb $(PAIR_SETUP) $(PAIR_FLOW)/route.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/5_route,$(PAIR_PNR)/4_cts.odb $(PAIR_SETUP) $(PAIR_FLOW)/route.tcl))
+$(PAIR_PNR)/5_route.odb: $(PAIR_PNR)/inputs/5_route
 	$(call pair_stage,5_route,route)
 
 # the routed pair at the fast corner, since each session times one corner
-$(PAIR_PNR)/reports/5_route_fast.rpt: $(PAIR_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_fast.lib $(PAIR_FLOW)/report.tcl
+$(eval $(call inputs,$(PAIR_PNR)/inputs/5_route_fast,$(PAIR_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_fast.lib $(PAIR_FLOW)/report.tcl))
+$(PAIR_PNR)/reports/5_route_fast.rpt: $(PAIR_PNR)/inputs/5_route_fast
 	$(PAIR_ENV) CORNERS=fast $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/5_route_fast.log $(PAIR_FLOW)/report.tcl
 
 # layout stream, with the copies' own stream merged in
-$(PAIR_PNR)/final.gds: $(PAIR_PNR)/5_route.odb $(MEP_PNR)/final.gds $(MEP_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py
+$(eval $(call inputs,$(PAIR_PNR)/inputs/6_gds,$(PAIR_PNR)/5_route.odb $(MEP_PNR)/final.gds $(MEP_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py))
+$(PAIR_PNR)/final.gds: $(PAIR_PNR)/inputs/6_gds
 	python3 $(PAIR_FLOW)/gds.py def=$(PAIR_PNR)/final.def copy_lef=$(MEP_VIEWS)/addax_mep.lef \
 	  copy_gds=$(MEP_PNR)/final.gds out=$(@:.gds=.new.gds)
 	mv $(@:.gds=.new.gds) $@

@@ -62,12 +62,16 @@ source /opt/signoff/sdc.tcl
 # views give beside each model, derated as the pair's own tree is. With ideal
 # clocks the timer already puts the copies' registers at the edge.
 proc copy_mean_arrival {clock} {
+  set views build/addax_mep/views
+  if {[info exists ::env(VIEWS_DIR)]} {
+    set views $::env(VIEWS_DIR)
+  }
   set files {}
   set libraries [sta::liberty_library_iterator]
   while {[$libraries has_next]} {
     set library [$libraries next]
     if {[string match addax_mep_* [$library name]]} {
-      lappend files [file rootname [$library filename]].clocks
+      lappend files $views/[$library name].clocks
     }
   }
   $libraries finish

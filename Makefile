@@ -180,7 +180,8 @@ SIGNOFF_FLAGS ?=
 signoff-mep: $(SYNTH_DIR)/synth.v views
 	signoff run signoff/addax_mep.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-pair: signoff-mep pair-gds
+# after signoff-mep, whose report the pair's levels and LVS checks read
+signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-clock-tree check-liberty scan-shift xprop lanes pair-flat-timing

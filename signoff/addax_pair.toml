@@ -35,6 +35,28 @@ output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# resets into the copies, whose synchronizers the macro's own crossings check judges
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["west_rst_n"]
+to = ["u_west.rst_n"]
+reason = "the west copy's core reset, asserted asynchronously and released through the copy's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["east_rst_n"]
+to = ["u_east.rst_n"]
+reason = "the east copy's core reset, asserted asynchronously and released through the copy's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["axi_rst_n"]
+to = ["u_east.axi_rst_n", "u_west.axi_rst_n"]
+reason = "the register reset of both copies, asserted asynchronously and released through each copy's own synchronizer"
+
 [[coverage.exclude]]
 module = "mep_capture"
 text = ["if (keep_0) begin", "end else if (keep_1) begin", "if (!keep_0 && keep_1) begin", "end else if (!keep_0) begin", "if (!(keep_0 && keep_1)) begin"]

@@ -78,7 +78,8 @@
       "+test=reset_axi",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=dense",
-      "+test=long_field"
+      "+test=long_field",
+      "+test=full_scale"
     ],
     "timescale": "1ns/1ps"
   },

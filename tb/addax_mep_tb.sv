@@ -30,6 +30,9 @@ module addax_mep_tb;
   localparam realtime RESET_MIN_NS = 128.0;
   localparam int MAX_FIELDS = 256;
 
+  // capture count passes 2^18 while a segment of the short case's second field is correlated
+  localparam int LEAD_IN_SYMBOLS = (1 << 18) - 3200;
+
   // clocks and resets
   logic clk;
   logic axi_clk;
@@ -159,7 +162,9 @@ module addax_mep_tb;
   );
 
   // bench components
-  mep_stream_driver u_stream (
+  mep_stream_driver #(
+    .MAX_SYMBOLS (131072)
+  ) u_stream (
     .clk           (clk),
     .st_valid      (st_valid),
     .st_i          (st_i),
@@ -710,6 +715,12 @@ module addax_mep_tb;
     u_pps.pulse();
     u_pps.start(30000 + $urandom_range(5000, 0), 30000);
     wait_cycles(100);
+
+    // lead-in without sync flags
+    watchdog_ns += period_ns * real'(LEAD_IN_SYMBOLS);
+    u_stream.set_rate(1, 1);
+    u_stream.play_lead_in(LEAD_IN_SYMBOLS);
+    u_stream.set_nominal(period_ns);
     u_stream.play_all();
     wait_fields_done(case_fields);
     u_pps.halt();
@@ -988,6 +999,30 @@ module addax_mep_tb;
       fail($sformatf("%0d history entries of the fields with an empty lag window are not 0", nonzero));
     if (u_local.received != case_records)
       fail($sformatf("%0d records, expected %0d and none from the empty window", u_local.received, case_records));
+  endtask
+
+  // one field of 89 segments near full scale
+  task automatic run_full_scale();
+    bit consistent;
+    int compared;
+    int mismatches;
+    load_case("full_scale");
+    bring_up(200.0);
+    configure();
+    u_pps.pulse();
+    u_pps.start(40000 + $urandom_range(5000, 0), 40000);
+    wait_cycles(100);
+
+    // one symbol in nine cycles, the pace of nine passes of 832 cycles a segment
+    u_stream.set_rate(1, 9);
+    u_stream.play_all();
+    wait_fields_done(case_fields);
+    u_pps.halt();
+    final_checks(1'b1);
+    sweep_history(0, 32, consistent, compared, mismatches);
+    if (!consistent || compared != 32)
+      fail($sformatf("full-scale history sweep: FIELD_COUNT steady %b, %0d entries compared", consistent, compared));
+    $display("full scale: %0d history entries compared, %0d mismatches", compared, mismatches);
   endtask
 
   // a segment past 312 is never correlated and cannot overrun
@@ -1491,6 +1526,7 @@ module addax_mep_tb;
       "reset_min":  run_reset_min();
       "dense":      run_dense();
       "long_field": run_long_field();
+      "full_scale": run_full_scale();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

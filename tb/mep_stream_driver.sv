@@ -160,6 +160,33 @@ module mep_stream_driver #(
     busy = 1'b0;
   endtask
 
+  // random symbols without sync flags, which start no segment
+  task automatic play_lead_in(input int count);
+    longint phase;
+    logic [31:0] word;
+    int index;
+    phase = rate_den - rate_num;
+    index = 0;
+    busy = 1'b1;
+    stop_request = 1'b0;
+    while (index < count && !stop_request) begin
+      next_cycle();
+      phase += rate_num;
+      if (phase >= rate_den) begin
+        phase -= rate_den;
+        word = $urandom;
+        word[31:27] = 5'b00000;
+        put_word(word);
+        index++;
+      end else begin
+        put_idle();
+      end
+    end
+    next_cycle();
+    put_idle();
+    busy = 1'b0;
+  endtask
+
   // random samples in segments of 832 with a field sync every fourth segment
   task automatic play_random(input int count);
     longint phase;

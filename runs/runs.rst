@@ -20,11 +20,22 @@ route, scan ports in clk, sign-off           64      route    +0.344   0       +
 lane count trial                             57      place    +0.35    0       n/a      n/a   n/a    lanes_choice
 route at 57 lanes, sign-off layout checks    57      route    +0.329   0       +0.061   0     0      layout_57
 whole sign-off of the macro                  57      signoff  +0.329   0       +0.061   0     0*     signoff_mep_first
+ring rows parted                             57      route    pass     0       pass     0     0      layout_nw
+bank clock buffers, slew repair at route     57      route    +0.705   0       +0.079   0     0      layout_bankclk
 pair, first layout, old budgets              57      route    -0.74    n/a     -1.89    0     0      pair_layout
 pair, budgets from the copies                57      route    +1.13    0       +0.17    0     0      pair_layout
+pair, abutment wires and mean arrival        57      route    +1.025   0       +0.158   0     0      layout_bankclk
+whole sign-off of the macro, clean checkout  57      signoff  +0.705   0       +0.079   0     0      signoff_whole
+whole sign-off of the pair, clean checkout   57      signoff  +1.025   0       +0.158   0     0      signoff_whole
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
+``pass`` stands where only the sign-off check's verdict was recorded.
 
 ``e`` marks the synthesis tool's own estimate. Areas: 1.77 mm2 of cells at
-the first synthesis and 2.08 mm2 routed at 57 lanes.
+the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the
+whole runs counts both the router's markers and the kit's deck.
+
+``signoff.csv`` holds the main figures of both levels as the sign-off
+command wrote them with ``--record`` in the whole runs of the record
+``signoff_whole``; its record check compares later runs with it.

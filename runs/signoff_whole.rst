@@ -144,3 +144,16 @@ mutants of the first draw and 18 of 20 control mutants were caught. The
 pair passed its bench (12 of 12), gatesim (16 of 16), coverage (95.9%,
 90.2%) and mutants (27 of 30, 17 of 20). The recorded figures did not
 change.
+
+Repeat from a fresh clone
+-------------------------
+
+``make -k signoff`` on a fresh clone of commit 48c0ef3, with
+``runs/signoff.csv`` committed, took 82 minutes and repeated both verdicts:
+``SIGNOFF OPEN addax_mep (not signed off): 29 passed; open: goals`` and
+``SIGNOFF OPEN addax_pair (not signed off): 28 passed; open: sdc,
+levels``. The record check passed at both levels (17 and 16 figures), the
+macro's figures were equal to the first run's to the last digit, and every
+project check passed again (clock skew 0.503 ns, Liberty within 17 ps,
+scan, four-state, lanes and the pair's flat timing). The kit's DRC took
+3,451 s of it.

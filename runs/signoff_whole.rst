@@ -63,7 +63,10 @@ maximum below the budget at the outputs (``[1.836, 5.63] ns against the
 mean clock arrival at slow_1p08V_125C (min at most 0, max at least
 3.2)``). ``make pair-flat-timing`` stands in and passes. The levels check
 follows the macro's OPEN verdict (``build/signoff/addax_mep/report.json
-says OPEN``). The pair's DRC took 714 s.
+says OPEN``). The pair's DRC took 714 s. The three resets into the copies
+are listed crossings of the scheme ``other``, which the sign-off command
+takes on their reason and prints as not verified; the copies'
+synchronizers behind them are judged by the macro's own crossings check.
 
 =========================== ====================================
 figure                      value

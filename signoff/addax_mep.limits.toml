@@ -60,7 +60,14 @@ output_ns = [0.0, 6.4]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# cycles from the first to the last accumulate of one segment at 64 lanes
+# cycles from the first to the last accumulate of one segment, 832 x ceil(512 / LANES)
+# at the 57 lanes set from the placed cell count, so every segment of the 9,660 cycles is correlated
 [[goal]]
 figure = "bench_segment_cycles"
-max = 6656
+max = 7488
+
+# outline 1.4 times as tall as wide at 63% utilization of the frozen netlist's cells
+# and macros (2,013.6 x 2,819.0 um), with one 2.4 um step of the floorplan grid
+[[goal]]
+figure = "die_area_um2"
+max = 5690000

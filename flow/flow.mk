@@ -239,3 +239,42 @@ pair-cts: $(PAIR_PNR)/4_cts.odb
 pair-route: $(PAIR_PNR)/5_route.odb
 pair-report: $(PAIR_PNR)/reports/5_route_fast.rpt
 pair-gds: $(PAIR_PNR)/final.gds
+
+# pin list of the routed macro, with its budgets in the func mode
+HANDOFF := build/handoff
+MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv
+
+.PHONY: pinlist pinlist-selftest handoff
+pinlist: $(MEP_PNR)/5_route.odb
+	@mkdir -p $(HANDOFF)
+	$(MEP_ENV) CORNERS=slow PINLIST=$(MEP_PINLIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl
+
+# the pin list must refuse a scratch copy of the layout with one chain pin moved
+PINLIST_TEST := build/pinlist_test
+PINLIST_TEST_PIN ?= chain_out_data[5]
+PINLIST_TEST_SHIFT ?= 0.42
+
+pinlist-selftest: $(MEP_PNR)/5_route.odb
+	rm -rf $(PINLIST_TEST)
+	$(MEP_ENV) MOVE_PIN='$(PINLIST_TEST_PIN) $(PINLIST_TEST_SHIFT)' MOVED_RESULTS=$(PINLIST_TEST) \
+	  $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl > /dev/null
+	! $(MEP_ENV) RESULTS_DIR=$(PINLIST_TEST) CORNERS=slow PINLIST=$(PINLIST_TEST)/addax_mep_pins.csv \
+	  $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl > $(PINLIST_TEST)/pinlist.log 2>&1
+	grep '^pinlist: FAIL' $(PINLIST_TEST)/pinlist.log
+	grep '^pinlist: FAIL' $(PINLIST_TEST)/pinlist.log | grep -qF '$(PINLIST_TEST_PIN)'
+	test ! -e $(PINLIST_TEST)/addax_mep_pins.csv
+	@echo 'pinlist-selftest: PASS, the list was refused with $(PINLIST_TEST_PIN) moved by $(PINLIST_TEST_SHIFT) um'
+
+# one folder of the views, the GDS with fill and the pin list, with a manifest
+# that gives the sign-off verdict only where the run read the same layout
+MEP_SIGNOFF_REPORT ?= build/signoff/addax_mep/report.json
+HANDOFF_FILES := $(MEP_PNR)/final.gds:addax_mep.gds $(MEP_VIEWS)/addax_mep.lef $(MEP_VIEWS)/addax_mep.v \
+  $(foreach corner,$(MEP_CORNERS),$(addprefix $(MEP_VIEWS)/addax_mep_$(corner),.lib .clocks .spef)) \
+  $(MEP_VIEWS)/addax_mep_func.sdc $(MEP_VIEWS)/addax_mep_shift.sdc
+
+handoff: views gds
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory pinlist
+	$(PYTHON_EXE) flow/handoff.py design=addax_mep out=$(HANDOFF) report=$(MEP_SIGNOFF_REPORT) \
+	  files="$(HANDOFF_FILES)" made=$(notdir $(MEP_PINLIST)):$(MEP_PNR)/5_route.odb \
+	  sources="$(MEP_PNR)/final.gds $(MEP_PNR)/final.def $(MEP_NETLIST)"

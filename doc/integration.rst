@@ -3,20 +3,24 @@ Addax-MEP integration
 
 The chip places four copies of ``addax_mep`` in one row, one copy for each
 antenna, abutted west to east. Records travel east on the chain from copy to
-copy, and the pulse-per-second travels east on the timebase pins. Every copy
-has its own AXI4-Lite slave, stream input, resets and scan chains. Ports and
-registers are given in the Addax-MEP interface, section Ports, and the record
-format in the Addax-MEP specification, section Records.
+copy, and the pulse per second travels east on the timebase pins. Every copy
+has its own AXI4-Lite slave, stream input, resets and scan chains. Ports,
+registers, the record format and the behaviour at the ports are given in the
+Addax-MEP interface. Figures below name the run record that holds them.
 
 Placement
 ---------
 
-Every copy is placed R0, at a pitch equal to the macro width in the LEF, so
-that the east edge of one copy meets the west edge of the next. The chain and
-timebase pins lie on Metal3 in the lane band, 38 on each edge at a 2.52 um
-pitch. Each west pin is at exactly the height of its east counterpart
-(``chain_in_valid`` and ``chain_out_valid``, for example), so the pins of one
-copy touch those of the next and no wire or buffer is placed between copies.
+The macro measures 2,013.60 x 2,819.04 um (run record Layout at 57 lanes).
+Every copy is placed R0, at a pitch equal to the macro width, so that the
+east edge of one copy meets the west edge of the next and the row of four
+measures 8,054.40 x 2,819.04 um. The chain and timebase pins lie on Metal3 in
+the lane band, 38 on each edge at a 2.52 um pitch. Each west pin lies at
+exactly the height of its east partner (``chain_in_valid`` and
+``chain_out_valid``, for example), so the pins of one copy touch those of the
+next and no wire or buffer is placed between copies. The pair's floorplan
+checks all 38 nets for abutment, and its router draws a wire inside the two
+touching pin shapes so that extraction gives those nets their parasitics.
 
 At the ends of the row the ports are connected as follows.
 
@@ -30,11 +34,97 @@ Stream pins are on the south edge, and the AXI4-Lite, clock, reset and scan
 pins on the north edge, all within the macro-free spine from x = 805 to
 1,095 um.
 
+Process monitor
+---------------
+
 Each copy keeps a 200 x 200 um area at its south-east corner free of cells
 and of Metal1 to Metal4 for the slot's process monitor, which the chip places
-there. Metal5 signal routing and the macro's TopMetal1 supply straps pass
-over it. The west ring bank of the east neighbour blocks Metal1 to Metal4
-beside the area, so the chip connects the monitor from the south.
+there. The LEF leaves the area open on Metal1 to Metal4, and the GDS has no
+fill there on those layers. The west ring bank of the east neighbour blocks
+Metal1 to Metal4 beside the area, so the chip connects the monitor from the
+south.
+
+Supply
+------
+
+The macro's supply pins are its vertical TopMetal1 straps of VDD and VSS,
+4.0 um wide, each net at a 60 um pitch. TopMetal2 is left to the chip, and no
+signal of the macro uses it. The chip's horizontal TopMetal2 straps cross the
+row and meet every TopMetal1 strap of every copy with vias alone, as the
+pair's grid does with 6 um straps at a 60 um pitch.
+
+Static IR drop adds across the levels, so the 3% per rail allowed at the
+macro's cells is shared out. The macro holds 2.0% per rail, and the chip's
+grid down to the TopMetal1 pins must hold 1.0%. The macro's sign-off found
+0.05% (0.63 mV) at 104.0 mW, and the pair's 0.03% with both copies drawing
+208.4 mW (run record Whole sign-off of both levels from a clean checkout).
+
+Clock
+-----
+
+``clk`` enters on Metal2 at the centre of the north edge and runs down the
+spine to a tree that reaches every register and the sixteen SRAM clock pins.
+``axi_clk`` enters on the north edge within the spine. At the slow corner the
+insertion delay of ``clk`` is 2.072 ns against a limit of 3.0 ns, and the
+skew 0.503 ns against 0.6 ns (run record Whole sign-off of both levels from a
+clean checkout, clock tree check).
+
+A Liberty model states the earliest and the latest register of each clock,
+while the macro's port budgets count from the mean arrival at its registers.
+The views therefore write that mean beside each model, in
+``addax_mep_slow.clocks``, ``addax_mep_typ.clocks`` and
+``addax_mep_fast.clocks``. Each file has a comment line and then one line a
+clock, with the clock's name and its mean arrival in ns from the clock pin.
+The mean is taken with a 0.06 ns transition at the clock pins, the
+transition that the pair's tree gives them (0.053 to 0.056 ns, run record
+Bank clock buffers, slew repair at global route, pair wires and mean
+arrival). A tree that gives a slower transition moves the mean later, and a
+top with such a tree must allow for it.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the macro's registers, with a
+minimum delay of 0 ns, an ``sg13g2_buf_4`` driver and a 10 fF load.
+
+======================================= =========== ========== =========== ==========
+ports                                   clock       input (ns) output (ns) edge
+======================================= =========== ========== =========== ==========
+``st_*``                                ``clk``     3.6                    south
+``chain_*``                             ``clk``     4.0        4.0         west, east
+``tb_pps_in``, ``tb_pps_out``           ``clk``     4.0        4.0         west, east
+``s_axi_*``                             ``axi_clk`` 6.4        6.4         north
+``scan_in``, ``scan_out`` in function   ``clk``     4.0        4.0         north
+``scan_in``, ``scan_out`` in shift      ``clk``     8.0        8.0         north
+======================================= =========== ========== =========== ==========
+
+``clk`` runs at 125 MHz and ``axi_clk`` at 62.5 MHz, asynchronous to
+``clk``. ``rst_n`` and ``axi_rst_n`` are asynchronous, bounded to 8.0 ns and
+free of hold checks. The chain and timebase budgets of two abutted copies
+add to one period of ``clk``, so any skew between the ``clk`` pins of
+neighbouring copies falls into those paths. Between the two copies of the
+pair these paths keep 3.77 ns of setup at the slow corner and 0.52 ns of hold
+at the fast corner (run record Flat timing of the pair).
+
+A top counts each port budget of a copy from that copy's clock pin plus the
+mean arrival ``m`` that the ``.clocks`` file of its corner gives, derated as
+the top's own cells are. The pair's constraints do so with derates of 0.95
+early and 1.05 late, for a budget ``D`` that the top leaves to the copy:
+
+============== ======================= =======================
+port           maximum delay (ns)      minimum delay (ns)
+============== ======================= =======================
+input          ``1.05 m + D``          ``0.95 m``
+output         ``D - 0.95 m``          ``-1.05 m``
+============== ======================= =======================
+
+The delays are set against the clock with the copy's clock pin as reference
+pin, once the clocks are propagated. With ideal clocks the timer already
+places the copy's registers at the clock edge, because the model takes its
+own tree off the capture clock, so nothing is added. The mean differs by
+corner and a delay has one value, so a top times one corner a session. The
+pair leaves each copy the macro's own budget less 0.4 ns, which its port
+buffer and the wire across its 40.32 um margin ring may take.
 
 Slot number
 -----------
@@ -49,126 +139,135 @@ copy's core reset ends.
 Timebase
 --------
 
-``tb_pps_in`` of the westmost copy takes the chip's GPS pulse-per-second,
-synchronous to ``clk`` and high for exactly one cycle a second. A pulse that
-stays high for several cycles restarts the cycle count and steps the seconds
-on each of them.
-
-Each copy passes the pulse east through one register, so the copy in slot
-``n`` samples it ``n`` cycles after the westmost copy. For the same edge its
-cycle count is ``n`` less, and software corrects a record's stamp by adding
-``n`` to the cycle count. A stamp taken in the ``n`` cycles before the pulse
-reaches copy ``n`` still counts from the previous pulse. Its corrected count
-runs past the length of a second, and it belongs to the next second.
+``tb_pps_in`` of the westmost copy takes the chip's GPS pulse per second,
+in the form that the Addax-MEP interface, section Timebase, asks. Each copy
+passes the pulse east through one register, so the copy in slot ``n``
+samples it ``n`` cycles after the westmost copy. For the same edge its cycle count is ``n``
+less, and software corrects a record's stamp by adding ``n`` to the cycle
+count. A stamp taken in the ``n`` cycles before the pulse reaches copy ``n``
+still counts from the previous pulse. Its corrected count runs past the
+length of a second, and it belongs to the next second.
 
 ``SECONDS_NEXT`` is written to each copy over its own slave and is taken at
 that copy's next pulse. Software must finish the writes to all four copies
-before the pulse, and can check bit 2 of ``STATUS`` (seconds load pending) in
-each copy. Records carry the time-valid bit clear until the copy has taken a
-loaded second.
+before the pulse, away from it, and can check bit 2 of ``STATUS`` (seconds
+load pending) in each copy. A write that meets the pulse is described in the
+Addax-MEP interface, section Requests that meet. Records carry the
+time-valid bit clear until the copy has taken a loaded second.
 
 Resets
 ------
 
 Each copy has a core reset ``rst_n`` and a register reset ``axi_rst_n``.
 Both are active low and may be asserted and released asynchronously, because
-each is released through a synchronizer inside the macro. Each must stay low
-for at least 8 periods of ``axi_clk`` (128 ns, 16 periods of ``clk``) with
+each is released through a two-stage synchronizer inside the macro and
+reaches the other clock domain through a second one. Each must stay low for
+the minimum length that the Addax-MEP interface, section Resets, gives, with
 both clocks running. ``test_mode`` must be 0 in function, since it bypasses
 the reset synchronizers.
 
-A copy whose core is in reset appears to its neighbours as follows:
+A copy whose core is in reset affects its neighbours as follows.
 
-======================= ==================================================
-port                    while the core of the copy is in reset
-======================= ==================================================
-``chain_out_active``    low, so the east neighbour closes a record that was
-                        in progress with a closing beat and then discards
-                        beats until one carries ``first``
-``chain_out_valid``     low
-``chain_in_ready``      low, so the copies to the west hold their records
-``tb_pps_out``          keeps passing the pulse one cycle later
-AXI ready outputs       ``s_axi_awready``, ``s_axi_wready`` and
-                        ``s_axi_arready`` low, and a transfer that was
-                        already accepted ends with SLVERR
-======================= ==================================================
+* Its ``chain_out_active`` is low, so its east neighbour closes a record that
+  was in progress with a closing beat and then discards beats until one
+  carries ``first``.
+* Its ``chain_in_ready`` is low, so the copies to the west hold their
+  records. Their record buffers hold four records each, and further records
+  are dropped and counted in ``DROPPED_RECORDS``.
+* Its ``tb_pps_out`` keeps passing the pulse one cycle later, so the copies
+  east of it keep their timebase.
 
 Chain and timebase outputs change only on ``clk`` edges, at the assertion of
-reset too, so a neighbour never samples an asynchronous edge. A copy held in
-reset stops the records of every copy west of it. Their record buffers hold
-four records each, and further records are dropped and counted in
-``DROPPED_RECORDS``.
+reset too, so a neighbour never samples an asynchronous edge. The chip's
+record sink must treat ``chain_out_active`` of the eastmost copy as a copy
+does. A record that ends with the closing beat (``last`` set, ``first``
+clear, data 0x8000_0000) is incomplete. A register reset alone leaves the
+core running, its registers unchanged and its records flowing.
 
-The chip's record sink must treat ``chain_out_active`` of the eastmost copy
-as a copy does. A record that ends with the closing beat (``last`` set,
-``first`` clear, data 0x8000_0000) is incomplete.
+Scan
+----
 
-A register reset alone leaves the core running, its registers unchanged and
-its records flowing.
+Each copy has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+of 2,321 and 2,322 flip-flops, 18,575 in all (run record Layout at 57
+lanes). The chains are stitched by location inside the macro. A chain stays
+in one clock domain or changes domain only through a lockup latch, and no
+chain ends on the first stage of a synchronizer.
 
-Supply
-------
+In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
+``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
+``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
+against ``clk``, and the macro's shift mode has 7.403 ns of setup slack at the
+slow corner (run record Whole sign-off of both levels from a clean
+checkout). The SRAMs are in no chain and are held idle while ``scan_en`` is
+1, and clock gates take ``scan_en`` on their test enable. The shift
+constraints of the hand-off hold these settings.
 
-The macro's supply pins are its vertical TopMetal1 straps (VDD and VSS).
-TopMetal2 is left to the chip, whose horizontal TopMetal2 straps cross the
-row and connect to every TopMetal1 strap of every copy. No signal of the
-macro uses TopMetal2. The macro holds static drop within 2.0% per rail, so
-the chip grid down to the TopMetal1 pins must stay within 1.0% per rail.
+Antenna diodes
+--------------
 
-Port timing
------------
-
-Budgets count from the mean clock arrival at the macro's registers, with a
-minimum delay of 0 ns, an ``sg13g2_buf_4`` driver and a 10 fF load.
-
-================================ =========== ========== =========== ==========
-ports                            clock       input (ns) output (ns) edge
-================================ =========== ========== =========== ==========
-``st_*``                         ``clk``     3.6                    south
-``chain_*``                      ``clk``     4.0        4.0         west, east
-``tb_pps_in``, ``tb_pps_out``    ``clk``     4.0        4.0         west, east
-``s_axi_*``                      ``axi_clk`` 6.4        6.4         north
-================================ =========== ========== =========== ==========
-
-``clk`` runs at 125 MHz and ``axi_clk`` at 62.5 MHz, asynchronous to
-``clk``. The chain and timebase budgets of two abutted copies add to one
-period of ``clk``, so any skew between the ``clk`` pins of neighbouring
-copies falls into those paths. Scan shifts at 50 MHz on eight chains with
-``scan_en`` and ``test_mode`` at 1.
+The abstract leaves some inputs of the macro without a gate area, so a top's
+router can pass its own antenna check on a net that breaks the rule in the
+merged stream. A top therefore places an antenna diode (``sg13g2_antennanp``)
+beside each copy input that its own wiring reaches, 6 um outside the copy's
+edge in front of the pin, and beside each gate that a copy output drives.
+Nets joined by abutment between copies need none. The pair placed 412 such
+diodes (run record Pair from synthesis to routing). Its router's antenna
+repair then refilled beside one diode with a decap cell, which breaks the
+kit's rule M1.b, so the pair's layout refills with fill cells only.
 
 Hand-off views
 --------------
 
-``make views`` builds the views under ``build/addax_mep/views`` from the
-routed database, one timing session a corner, from constraints without the
-driving-cell lines. ``make gds`` merges the layout into
-``build/addax_mep/pnr/final.gds``.
+``make handoff`` builds the views and the GDS and collects them with a pin
+list in ``build/handoff/``, together with a manifest (``manifest.json``, and
+``manifest.txt`` to read). The manifest gives the commit, each file with its
+size and SHA-256 checksum, and the sign-off verdict where the sign-off report
+was run on the same layout, stream and netlist. ``make views`` and ``make gds`` build the views alone, under
+``build/addax_mep/views`` and ``build/addax_mep/pnr/final.gds``. The views
+come from the routed database, one timing session a corner, from
+constraints without the driving-cell lines.
 
 ================ ===================================================================
 view             contents
 ================ ===================================================================
-GDS              layout merged with the kit's cells and SRAMs, with metal fill on Metal1 to
-                 Metal5 and TopMetal1 (0.42 um gap, 3 um on TopMetal1), none in the keep-out
-                 on Metal1 to Metal4 or over the banks
-LEF              abstract with pins, obstructions and the keep-out left open on Metal1 to Metal4
+GDS              ``addax_mep.gds``, the layout merged with the kit's cells and SRAMs, with
+                 metal fill on Metal1 to Metal5 and TopMetal1 (0.42 um gap, 3 um on
+                 TopMetal1), none in the keep-out on Metal1 to Metal4 or over the banks
+LEF              ``addax_mep.lef``, abstract with pins, obstructions and the keep-out left
+                 open on Metal1 to Metal4
 Liberty          ``addax_mep_slow.lib`` (1.08 V, 125 C), ``addax_mep_typ.lib`` (1.20 V, 25 C),
                  ``addax_mep_fast.lib`` (1.32 V, cells at -40 C)
+clock arrival    ``addax_mep_slow.clocks``, ``addax_mep_typ.clocks``, ``addax_mep_fast.clocks``,
+                 the mean clock arrival beside each model (see Clock)
 netlist          ``addax_mep.v``, after routing, fill and decap cells left out
 SPEF             one a corner, capacitance scaled by 1.12 at slow and 0.88 at fast
 SDC              ``addax_mep_func.sdc`` and ``addax_mep_shift.sdc``
-clock arrival    ``addax_mep_slow.clocks``, ``addax_mep_typ.clocks``, ``addax_mep_fast.clocks``:
-                 the mean clock arrival at the macro's registers for each clock, from its
-                 clock pin, with a 0.06 ns transition at that pin
+pin list         ``addax_mep_pins.csv``, one row a pin, written from the routed database:
+                 direction, bit, edge, layer, x and y offset of the pin centre from the die
+                 origin, clock, clock edge and port budget
 ================ ===================================================================
-
-A model states the earliest and the latest register of each clock, but the
-macro's port budgets count from the mean arrival at its registers. A top
-that budgets its ports against a copy counts from the copy's clock pin plus
-that mean, as the pair's constraints do.
 
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and
-fails beyond 50 ps. At 57 lanes all 243 data ports agree within 20 ps (worst
-at ``chain_in_data[7]`` setup) and the clock latency arcs within 3 ps. The
-extraction does not see the fill, so the views leave out its coupling. The
-pair level closes timing from these models.
+fails beyond the 50 ps that a model may stray at each port. The worst port
+is 17 ps off, at ``chain_in_data[2]`` setup at the slow corner, and the
+pair's flat timing agrees with its timing through the models within 48 ps
+(run record Whole sign-off of both levels from a clean checkout). The pair
+level closes timing from these models.
+
+The models leave out the following.
+
+* The mean clock arrival from which the port budgets count, which the
+  ``.clocks`` files give instead.
+* The paths between ``clk`` and ``axi_clk`` inside the macro, which the
+  macro's own sign-off times. A top timed through the models sees no
+  crossing of the copies.
+* Power. The models hold no internal or leakage power, and the macro's
+  power comes from its own sign-off (see Supply).
+* The coupling of the metal fill, which the extraction does not see.
+* The reset path of shift. The models are timed with ``test_mode`` at 0 and
+  ``scan_en`` free, so they hold the scan paths but not the direct reset
+  path that ``test_mode`` selects past the reset synchronizers.
+* Extraction at the corners. The slow and fast models rest on nominal
+  extraction with the capacitance scaled, not on extraction with corner
+  rules.

@@ -53,11 +53,10 @@ where it acts as a synchronous clear of that domain's end of the register
 handshake only. No flip-flop of one domain is cleared asynchronously by the
 other domain's reset.
 
-Each reset must stay asserted for at least 8 periods of ``axi_clk``
-(128 ns, 16 periods of ``clk``) with both clocks running. That covers the
-reset synchronizer (2 cycles), the other domain's reset synchronizer
-(2 cycles of the slower clock) and one round trip of the register handshake
-(4 synchronizer stages), with margin.
+The minimum length of each reset, given in the Addax-MEP interface, section
+Resets, covers the reset synchronizer (2 cycles), the other domain's reset
+synchronizer (2 cycles of the slower clock) and one round trip of the
+register handshake (4 synchronizer stages), with margin.
 
 Number formats
 --------------
@@ -82,19 +81,18 @@ at 10.762 MHz).
 Capture and ring
 ----------------
 
-A stream word is taken on each ``clk`` edge with ``st_valid`` high. Symbols
-are numbered by capture order. A symbol with ``st_seg_sync`` high starts a
-segment of 832 symbols. If ``st_field_sync`` is high too, that segment is
-segment 0 of a new field, and ``st_field_odd`` of that word is the field's
-parity. The segments of a field are numbered ``m`` = 0, 1, ... in order of
-their start.
+Capture takes the stream words and their sync flags as the Addax-MEP
+interface, section Stream, gives, and numbers the symbols in capture order.
+The segments of a field are numbered ``m`` = 0, 1, ... in order of their
+start, with the field sync segment as segment 0.
 
 The ring keeps the last 3,072 symbols in six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 banks. Symbol ``a`` (mod 3,072) lies in bank ``a mod 6`` at word ``a div 6``.
 A ring word holds ``{2'b00, field_odd, field_sync, seg_sync, decision[2:0],
 q[11:0], i[11:0]}`` (bit 0 first). Consecutive symbols lie in consecutive
-banks, so the two read streams of a pass (window feed and reference) meet in
-one bank at most once in six cycles. Each bank has two ports: the window feed
+banks, and the two read streams of a pass (window feed and reference) step
+together, so within a pass they share a bank in every cycle or in none (at 57
+lanes, in none). Each bank has two ports: the window feed
 takes port A and the data-segment reference port B. A capture write waits in
 a two-entry buffer for a free port of its bank and never waits more than one
 cycle.
@@ -284,93 +282,45 @@ most half a turn is unambiguous to 20.6 Hz, and
 History
 -------
 
-Fields processed by the tracker are numbered ``t`` = 0, 1, ... after reset.
-Field ``t`` writes all 32 entries of slot ``t mod 32`` of the history (entry
-address ``32 (t mod 32) + e``). Entries at or beyond the field's echo count
-are written as 0, so their valid flag is clear. The field counter
-``FIELD_COUNT`` steps once before the first write of a field and once after
-its last, so it is odd while a slot is being written and equals ``2 t + 2``
-once field ``t`` is complete. A history sweep is consistent when
-``FIELD_COUNT`` reads the same even value before and after it.
-
-History entry (64 bits):
-
-====== ============================================
-bits   field
-====== ============================================
-15:0   amplitude
-29:16  delay16 (signed)
-31:30  0
-47:32  doppler (signed)
-55:48  track number
-56     valid
-57     paired (the track continues from the previous field)
-58     overrun (the field overran the ring)
-59     time valid (the field's stamp follows a loaded second)
-63:60  0
-====== ============================================
+The tracker writes every field that it processes into one slot of 32
+entries, and two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks hold 32 slots,
+address bit 9 selecting the bank. It writes all 32 entries of a slot, those
+past the field's echo count as 0, so that no slot keeps entries of a field
+32 fields earlier. An AXI read of an entry waits for a cycle in which the
+tracker does not write its bank, and a low-word read keeps the high word in
+a latch, so that no entry is read torn. The entry layout, the field counter
+and the read rules are given in the Addax-MEP interface, History.
 
 Timebase
 --------
 
-``tb_pps_in`` is the chip's GPS pulse-per-second, synchronous to ``clk``. It
-passes to ``tb_pps_out`` through one register with no reset. Let edge ``e_p``
-sample ``tb_pps_in`` high. From that edge the cycle count restarts, so that a stream
-word sampled at edge ``e`` has cycle count ``e - e_p`` (a word sampled at
-``e_p`` itself has count 0 and the new seconds) (27 bits,
-held at its maximum if no pulse comes). The seconds count steps by one at each
-pulse, or takes ``SECONDS_NEXT`` if software wrote it since the last pulse. The
-time-valid bit is cleared by reset and set by the first pulse that loads
-``SECONDS_NEXT``. After reset the seconds and the cycle count are 0, and the count runs
-from the end of reset until the first pulse.
-
-A field's stamp is the seconds, the cycle count and the time-valid bit that
-belong to the edge that samples its field sync word. They travel with the
-field to its records, so a pulse between a field's start and its records does
-not change them.
+The pulse register, the cycle count, the seconds and the field stamp are
+given in the Addax-MEP interface, Timebase. Seconds and cycle count are
+latched together when the field sync word is captured and travel with the
+field, because a record leaves at least 12,200 cycles after its field ends
+and a pulse in that time would otherwise stamp the field a second late.
 
 Records
 -------
 
-The tracker emits one record per echo. A record is six 32-bit beats:
-
-==== ========= =================================================================
-beat flags     contents
-==== ========= =================================================================
-0    first     31:28 slot, 27:20 track, 19:15 echo, 14:8 ``t mod 128``,
-               7 time valid, 6 overrun, 5 paired, 4:0 zero
-1              seconds
-2              26:0 cycle count, 31:27 zero
-3              31:16 delay16 (sign-extended), 15:0 amplitude
-4              31:16 doppler, 15:0 phase
-5    last      31 cut (0), 30:0 ``satu31(rhu(p0, 32))``
-==== ========= =================================================================
-
-A record that a merge had to cut ends with a closing beat of its own:
-``last`` set, ``first`` clear, data ``32'h8000_0000``. Bit 31 of a normal last
-beat is 0, so the cut is seen in the beat's data.
-
-The record buffer holds four records. A record that finds it full is dropped
-and counted in ``DROPPED_RECORDS``.
+The tracker emits one record per echo into the record buffer, from which
+the chain merge takes them. The record format, the closing beat of a
+cut record and the buffer's behaviour when full are given in the Addax-MEP
+interface, Records.
 
 Chain merge
 -----------
 
 Beats pass from ``chain_in`` through an input register at the west edge, a
 merge register at the centre and an output register at the east edge, each
-with a skid buffer so that every ready is registered. An upstream beat reaches
-``chain_out_valid`` three cycles after ``chain_in_valid`` while the copy is
-idle. The merge never splits a record. When an upstream and a local record
-both wait at a record boundary, it takes the one that did not go last.
-
-``chain_out_active`` is high while the copy's core is out of reset. When
-``chain_in_active`` is low while an upstream record is in progress, the merge
-ends that record with the closing beat. After that, and after the copy's own
-reset, it discards upstream beats until one carries ``first``. So a copy whose
-west neighbour kept sending through its reset forwards no tail of a record.
-Every chain and timebase output comes from a register without asynchronous
-reset, so a neighbour never sees an asynchronous edge. While the core is in
-reset ``chain_in_ready`` is low, so the copies to the west hold their records.
+with a skid buffer so that every ready is registered. The merge decides its
+grant for the next cycle one cycle ahead, so that both readies leave
+registers, and an idle merge parks the grant on the west side, so that an
+upstream beat spends one cycle in each register. The chain and record registers are cleared
+synchronously from a second synchronizer of the core reset, so that a
+neighbour never sees a chain output change between clock edges. The
+handshake, the merge order, the closing of cut records and the latency are
+given in the Addax-MEP interface, Chain.
 
 Floorplan
 ---------

@@ -185,3 +185,30 @@ signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-clock-tree check-liberty scan-shift xprop lanes pair-flat-timing
+
+# surviving mutants of the sign-off runs, each against the original RTL from a reset
+MUTANT_DIR := build/mutants_proof
+MUTANT_LANES := $(or $(LANES),$(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/addax_mep.sv))
+MUTANT_EQUIV = tools/mutant_equiv.sh files=$(MUTANT_DIR)/rtl.f libs="$(SLOW_LIBS)" parameters=LANES=$(MUTANT_LANES) \
+  clocks="clk axi_clk" resets="rst_n=0 axi_rst_n=0" constants="scan_en=0 test_mode=0" threads=$(THREADS)
+MUTANT_FORMAL = tests/mutants/formal/run.sh files=$(MUTANT_DIR)/rtl.f lanes=$(MUTANT_LANES)
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR)
+	@printf '%s\n' $(MACRO_RTL) > $(MUTANT_DIR)/rtl.f
+	$(MUTANT_EQUIV) mutant=tests/mutants/scheduler_drop_index.toml top=mep_scheduler \
+	  out=$(MUTANT_DIR)/scheduler_drop_index
+	$(MUTANT_EQUIV) mutant=tests/mutants/scheduler_step_index.toml top=mep_scheduler expect=different \
+	  out=$(MUTANT_DIR)/scheduler_step_index
+	$(MUTANT_EQUIV) mutant=tests/mutants/sequencer_reference_end.toml top=mep_corr_sequencer removed=reference_en \
+	  out=$(MUTANT_DIR)/sequencer_reference_end
+	$(MUTANT_FORMAL) proof=sequencer mutant=tests/mutants/sequencer_reference_end.toml \
+	  out=$(MUTANT_DIR)/sequencer_reference_end_formal
+	$(MUTANT_FORMAL) proof=reference mutant=tests/mutants/sequencer_reference_end.toml \
+	  out=$(MUTANT_DIR)/reference_formal
+	$(MUTANT_FORMAL) proof=history mutant=tests/mutants/history_bank0_read.toml \
+	  out=$(MUTANT_DIR)/history_bank0_read_formal
+	$(MUTANT_FORMAL) proof=history mutant=tests/mutants/history_bank_select.toml expect=different \
+	  out=$(MUTANT_DIR)/history_bank_select_formal

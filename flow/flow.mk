@@ -240,6 +240,26 @@ pair-route: $(PAIR_PNR)/5_route.odb
 pair-report: $(PAIR_PNR)/reports/5_route_fast.rpt
 pair-gds: $(PAIR_PNR)/final.gds
 
+# antenna rules across the copies' edges, by the kit's deck without its
+# allowance for drivers that only a higher metal joins; the self-test runs it
+# on a copy of the stream without the pair's diodes and must see it fail
+PAIR_ANTENNA := build/addax_pair/antenna
+ANTENNA_THREADS ?= $(THREADS)
+
+.PHONY: pair-antenna pair-antenna-selftest
+pair-antenna: $(PAIR_PNR)/final.gds
+	tests/antenna/strict.sh gds=$(PAIR_PNR)/final.gds top=addax_pair out=$(PAIR_ANTENNA) threads=$(ANTENNA_THREADS)
+
+pair-antenna-selftest: $(PAIR_PNR)/final.gds
+	@mkdir -p $(PAIR_ANTENNA)/selftest
+	$(PYTHON_EXE) tests/antenna/drop_cells.py $(PAIR_PNR)/final.gds $(PAIR_ANTENNA)/selftest/no_diodes.gds \
+	  addax_pair sg13g2_antennanp
+	tests/antenna/strict.sh gds=$(PAIR_ANTENNA)/selftest/no_diodes.gds top=addax_pair \
+	  out=$(PAIR_ANTENNA)/selftest threads=$(ANTENNA_THREADS) > $(PAIR_ANTENNA)/selftest/verdict.txt; \
+	  status=$$?; cat $(PAIR_ANTENNA)/selftest/verdict.txt; \
+	  test $$status -ne 0 && grep -q '^antenna: [0-9]* rules read, [1-9][0-9]* markers' $(PAIR_ANTENNA)/selftest/verdict.txt
+	@echo "pair-antenna-selftest: the deck ran and found markers on the stream without diodes, as it must"
+
 # pin list of the routed macro, with its budgets in the func mode
 HANDOFF := build/handoff
 MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv

@@ -215,6 +215,14 @@ diodes (run record Pair from synthesis to routing). Its router's antenna
 repair then refilled beside one diode with a decap cell, which breaks the
 kit's rule M1.b, so the pair's layout refills with fill cells only.
 
+The kit's antenna deck does not show a break across a copy's edge either,
+since it counts a net as protected by a driver that only a higher metal
+joins. ``make pair-antenna`` runs that deck on the pair's stream with the
+allowance taken out, so that only a gate's own area and a diode of more
+than 0.16 um2 count, and found no marker on the pair (run record Release
+1.0: whole sign-off from a fresh clone). A top can run
+``tests/antenna/strict.sh`` on its own stream the same way.
+
 Hand-off views
 --------------
 

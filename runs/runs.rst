@@ -27,6 +27,8 @@ pair, budgets from the copies                57      route    +1.13    0       +
 pair, abutment wires and mean arrival        57      route    +1.025   0       +0.158   0     0      layout_bankclk
 whole sign-off of the macro, clean checkout  57      signoff  +0.705   0       +0.079   0     0      signoff_whole
 whole sign-off of the pair, clean checkout   57      signoff  +1.025   0       +0.158   0     0      signoff_whole
+release 1.0, macro, fresh clone              57      signoff  +0.705   0       +0.079   0     0      signoff_release
+release 1.0, pair, fresh clone               57      signoff  +1.025   0       +0.158   0     0      signoff_release
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -37,5 +39,6 @@ the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the
 whole runs counts both the router's markers and the kit's deck.
 
 ``signoff.csv`` holds the main figures of both levels as the sign-off
-command wrote them with ``--record`` in the whole runs of the record
-``signoff_whole``; its record check compares later runs with it.
+command wrote them with ``--record`` in the whole run of the record
+``signoff_release``, which left the file byte for byte as it was; its record check
+compares later runs with it.

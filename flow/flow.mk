@@ -260,6 +260,13 @@ pair-antenna-selftest: $(PAIR_PNR)/final.gds
 	  test $$status -ne 0 && grep -q '^antenna: [0-9]* rules read, [1-9][0-9]* markers' $(PAIR_ANTENNA)/selftest/verdict.txt
 	@echo "pair-antenna-selftest: the deck ran and found markers on the stream without diodes, as it must"
 
+# the kit's density rules on the macro's stream with its fill
+MEP_DENSITY := build/addax_mep/density
+
+.PHONY: density
+density: $(MEP_PNR)/final.gds
+	tests/density/density.sh gds=$(MEP_PNR)/final.gds top=addax_mep out=$(MEP_DENSITY) threads=$(THREADS)
+
 # pin list of the routed macro, with its budgets in the func mode
 HANDOFF := build/handoff
 MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv

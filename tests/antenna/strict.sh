@@ -48,4 +48,4 @@ klayout -b -r "$deck" -rd input="$(realpath "$gds")" -rd topcell="$top" -rd repo
   > "$out/antenna.log" 2>&1 || { tail -20 "$out/antenna.log"; fail "klayout stopped (log $out/antenna.log)"; }
 grep -q '^ERROR' "$out/antenna.log" && { grep -m3 '^ERROR' "$out/antenna.log"; fail "klayout reported an error (log $out/antenna.log)"; }
 echo "antenna: deck ran in $((SECONDS - start)) s"
-python3 "$(dirname "$0")/count_markers.py" "$report"
+python3 "$(dirname "$0")/../count_markers.py" "$report" antenna

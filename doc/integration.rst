@@ -223,6 +223,33 @@ than 0.16 um2 count, and found no marker on the pair (run record Release
 1.0: whole sign-off from a fresh clone). A top can run
 ``tests/antenna/strict.sh`` on its own stream the same way.
 
+Density and fill
+----------------
+
+The macro's stream carries metal fill on Metal1 to Metal5 and TopMetal1,
+none on Activ, GatPoly or TopMetal2. ``make density`` runs the kit's density
+deck on it. No window rule broke (the 800 um windows included), and two
+global rules, which the kit sets for a whole chip, did:
+
+========== ========= ===================== ===========================================
+layer      density   kit's global bounds   state
+========== ========= ===================== ===========================================
+Activ      32.4%     35% to 55%            below (AFil.g): no Activ fill in the macro
+GatPoly    19.1%     at least 15%          within
+Metal1     47.8%     35% to 60%            within
+Metal2     38.0%     35% to 60%            within
+Metal3     40.7%     35% to 60%            within
+Metal4     44.1%     35% to 60%            within
+Metal5     55.2%     35% to 60%            within
+TopMetal1  39.2%     25% to 70%            within
+TopMetal2  0%        25% to 70%            below (TM2.c): left to the chip's grid
+========== ========= ===================== ===========================================
+
+(Run record Release 1.0: whole sign-off from a fresh clone.) A top fills
+TopMetal2 over the macro with its supply grid and fill, and must bring the
+chip's global Activ density to 35% with fill outside the macros, or take a
+later release of the macro with Activ and GatPoly fill.
+
 Hand-off views
 --------------
 

@@ -216,6 +216,36 @@ Twelve nets across the copies' edges break the rule without their diodes,
 and none with them. The report database lists rule categories only as the
 deck writes them, so the count of rules read differs between the two runs.
 
+Density of the macro's stream
+-----------------------------
+
+The sign-off command ran no density rule. ``make density``
+(``tests/density/density.sh``) runs the kit's density deck on the macro's
+stream; it ran in the same working checkout after the release, on a stream
+whose DEF is byte-equal to this run's (the streams differ in 2,382 bytes,
+all in date fields), and failed::
+
+    density: deck ran in 483 s
+    density: Activ 32.39%  [Min = 35.00%,  Max = 55.00%]
+    density: GatPoly 19.11%  [Min = 15.00%]
+    density: Metal1 47.80%  [Min = 35.00%,  Max = 60.00%]
+    density: Metal2 38.04%  [Min = 35.00%,  Max = 60.00%]
+    density: Metal3 40.65%  [Min = 35.00%,  Max = 60.00%]
+    density: Metal4 44.07%  [Min = 35.00%,  Max = 60.00%]
+    density: Metal5 55.19%  [Min = 35.00%,  Max = 60.00%]
+    density: TopMetal1 39.18%  [Min = 25.00%,  Max = 70.00%]
+    density: TopMetal2 0.00%  [Min = 25.00%,  Max = 70.00%]
+    density: LBE 0.00%  [Max = 20.00%]
+    density: 11 rules read, 2 markers
+    density: AFil.g 1
+    density: TM2.c 1
+    density: FAIL
+
+Both markers are global rules of a chip: Activ below its 35% minimum, since
+the flow fills metal only, and TopMetal2, which the macro leaves to the
+chip's grid. No window rule broke. The miss stays open; the integration
+notes say what a top does about it.
+
 Before and after
 ----------------
 
@@ -244,6 +274,7 @@ What failed or went unchecked
   six at the pair). Three are proved equal to the original by ``make
   mutant-proofs``; five rest on written arguments (record Surviving
   mutants).
+* ``make density`` fails on two global density rules (above).
 * The sign-off command's notes on what it left out, as printed: the kit's
   density rules were not run (the configuration does not ask for them, and
   the requirements set no density); the RTL-to-layout comparison is not a

@@ -161,6 +161,14 @@ The set holds 15 files: the GDS with fill, the LEF, the routed netlist,
 Liberty, mean clock arrival and SPEF at slow, typical and fast, the SDC of
 the func and shift modes, and the pin list. None of them is committed.
 
+``make pinlist-selftest``, run afterwards in a working checkout of the
+same layout, moves ``chain_out_data[5]`` by 0.42 um in a scratch copy of
+the routed database and runs the pin list script on it, which refuses it::
+
+    pinlist: FAIL chain_in_data[5] and chain_out_data[5] differ: west y 1419.080 to 1419.280 um on Metal3, east y 1419.500 to 1419.700 um on Metal3
+    pinlist: FAIL at 1 of the west and east pin checks, no pin list written
+    pinlist-selftest: PASS, the list was refused with chain_out_data[5] moved by 0.42 um
+
 Release bars
 ------------
 
@@ -200,6 +208,10 @@ library and cell header records)::
     antenna: deck ran in 1989 s
     antenna: 31 rules read, 0 markers
     antenna: PASS
+
+After the marker counter moved to ``tests/count_markers.py`` (commit
+0490674), ``make pair-antenna`` was run again on the same stream with the
+committed script: ``antenna: deck ran in 1815 s``, 0 markers, PASS.
 
 ``make pair-antenna-selftest`` removed the 413 antenna diodes from a copy
 of that stream and ran the same check, which failed as it must::
@@ -286,3 +298,9 @@ What failed or went unchecked
   structure, and Gray coding and data stability are left to the bench.
 * The pair's three reset crossings are taken on their listed reason and
   printed as not verified.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone with an empty ``HOME`` passed its six
+steps at commit 3cd136c (1,436 s) and again at commit 1da8082 (1,246 s).

@@ -232,3 +232,33 @@ Specification and budgets
        lane-count bench checks the figure's range.
      - ``make lanes`` at 96 lanes
      - passes (make lanes)
+
+Release 1.1
+-----------
+
+A defect found in release 1.0 after its sign-off, and changed by a functional
+ECO on its routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Seconds load taken twice. A second write of ``SECONDS_NEXT`` whose
+       pending flag rises at the edge of a pulse that takes a load pending
+       from an earlier write: the pulse takes the new value and the load
+       stays pending, so the next pulse loads the same seconds again and two
+       seconds of records carry one count.
+     - medium
+     - A pulse that takes a pending load clears it (one gate on the pending
+       flag), so each written value is taken by exactly one pulse. A write
+       whose flag rises at a pulse with no load pending still waits for the
+       next pulse.
+     - ``+test=pps`` (a second write with its flag on each edge from two
+       before to two after a pulse, seconds at the next three pulses), model
+       tests, ``make eco-bench-first``
+     - passes on release 1.1; fails on release 1.0 as it must

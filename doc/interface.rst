@@ -152,7 +152,8 @@ seconds         32    0     takes ``SECONDS_NEXT`` if a load is pending, otherwi
 time valid      1     0     set by a pulse that takes a pending load, cleared only
                             by ``rst_n``
 load pending    1     0     set by a write of ``SECONDS_NEXT``, cleared by the pulse
-                            that takes it
+                            that takes it, also when a new write would set it at that
+                            pulse (release 1.0 kept it set then)
 =============== ===== ===== ======================================================
 
 If edge ``e_p`` samples ``tb_pps_in`` high, the cycle count after edge ``e``
@@ -399,13 +400,16 @@ Requests that meet
        its echo.
    * - ``SECONDS_NEXT`` write and a pulse
      - The write sets ``SECONDS_NEXT`` at edge ``w`` and the pending load at
-       edge ``w + 1``. A pulse at edge ``w`` or earlier is not affected. A
-       pulse at edge ``w + 1`` steps the seconds by one and leaves the load
-       pending for the next pulse, unless a load from an earlier write was
-       already pending. Then it takes the new value and the load stays
-       pending, so the next pulse takes the same value again. To avoid that,
-       software writes ``SECONDS_NEXT`` once a second, well away from the
-       pulse, and checks ``STATUS`` bit 2.
+       edge ``w + 1``. A pulse at edge ``w`` or earlier is not affected, and
+       one at ``w + 2`` or later takes the new value. A pulse at edge
+       ``w + 1`` with no load pending steps the seconds by one and leaves the
+       load pending for the next pulse. If a load from an earlier write is
+       pending, the pulse at ``w + 1`` takes the new value and clears the
+       pending load, so each written value is taken by exactly one pulse.
+       Release 1.0 differs in that case only. Its pulse leaves the load
+       pending, and the next pulse takes the same value again. Software
+       writes ``SECONDS_NEXT`` once a second, well away from the pulse, and
+       checks ``STATUS`` bit 2.
    * - ``STATUS`` clear and an overrun in the same cycle
      - The overrun wins and bit 0 stays set.
    * - counter step and a read of the counter

@@ -67,10 +67,14 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 
 # synthesis of the pair, with the hardened macro as a cell of its slow view
 MEP_VIEWS ?= build/addax_mep/views
+
+# the pair is built on the copies of release 1.1, the ECO's views and stream
+COPY_VIEWS ?= build/addax_mep_eco/views
+COPY_PNR ?= build/addax_mep_eco/pnr
 PAIR_SYNTH_DIR := build/addax_pair/synth
 PAIR_SYNTH_SDC := constraints/addax_pair.sdc
-PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(MEP_VIEWS)/addax_mep_slow.lib
-PAIR_SYNTH_LEFS := $(wordlist 1,2,$(LEFS)) $(MEP_VIEWS)/addax_mep.lef
+PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(COPY_VIEWS)/addax_mep_slow.lib
+PAIR_SYNTH_LEFS := $(wordlist 1,2,$(LEFS)) $(COPY_VIEWS)/addax_mep.lef
 
 .PHONY: pair-synth
 pair-synth: $(PAIR_SYNTH_DIR)/synth.v
@@ -80,7 +84,7 @@ $(PAIR_SYNTH_DIR)/rtl.f:
 	@echo rtl/addax_pair.sv > $@
 
 $(eval $(call inputs,$(PAIR_SYNTH_DIR)/inputs,$(PAIR_SYNTH_DIR)/rtl.f rtl/addax_pair.sv $(PAIR_SYNTH_SDC) $(PAIR_SYNTH_LIBS) \
-    $(MEP_VIEWS)/addax_mep.lef tools/synth.tcl tools/tools.mk))
+    $(COPY_VIEWS)/addax_mep.lef tools/synth.tcl tools/tools.mk))
 $(PAIR_SYNTH_DIR)/synth.v: $(PAIR_SYNTH_DIR)/inputs
 	rm -rf $(PAIR_SYNTH_DIR)/stages
 	$(SYNTH_RUN) top=addax_pair files=$(PAIR_SYNTH_DIR)/rtl.f sdc=$(PAIR_SYNTH_SDC) out=$(PAIR_SYNTH_DIR) \
@@ -102,6 +106,7 @@ equiv: $(SYNTH_DIR)/rtl.f
 FORCE:
 
 -include flow/flow.mk
+-include flow/eco.mk
 
 # model, testbench and sign-off function checks
 SIGNOFF_OUT := build/signoff
@@ -114,7 +119,7 @@ model-test:
 
 SIGNOFF_CORES ?= 8
 
-bench:
+bench: eco-source
 	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_mep
 	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_pair
 
@@ -124,7 +129,7 @@ lanes:
 # both levels side by side, each on its share of the cores
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
 	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
 	wait $$mep; mep=$$?; \
@@ -135,7 +140,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exception
 
 ci-flow: $(MEP_PNR)/5_route.odb
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
-	$(MAKE) mep-views pair-route && \
+	$(MAKE) eco-views pair-route && \
 	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
@@ -143,7 +148,7 @@ ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
-	$(MAKE) mep-views pair-place && \
+	$(MAKE) eco-views pair-place && \
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
@@ -172,7 +177,7 @@ xprop: $(NETSIM_NETLIST)
 # whole sign-off of both levels from a clean checkout, and the project's own checks
 .PHONY: signoff signoff-mep signoff-pair own-checks
 
-signoff: signoff-mep signoff-pair own-checks
+signoff: signoff-mep signoff-eco signoff-pair own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -184,7 +189,8 @@ signoff-mep: $(SYNTH_DIR)/synth.v views
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: check-floorplan check-clock-tree check-liberty scan-shift xprop lanes pair-flat-timing
+# on the layout and views of release 1.1
+own-checks: eco-own-checks lanes pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

@@ -148,7 +148,11 @@ check-liberty: mep-views $(MEP_SPEFS)
 	    -threads $(THREADS) -log $(MEP_CHECKS)/liberty_$$corner.log tests/check_liberty.tcl || status=1; \
 	done; exit $$status
 
-# the pair: two hardened copies abutted west to east
+# the pair: two hardened copies abutted west to east, by default the copies
+# of release 1.1 that the ECO makes
+COPY_VIEWS ?= build/addax_mep_eco/views
+COPY_PNR ?= build/addax_mep_eco/pnr
+
 PAIR_NETLIST ?= build/addax_pair/synth/synth.v
 PAIR_SDC ?= constraints/addax_pair.sdc
 PAIR_PNR ?= build/addax_pair/pnr
@@ -163,7 +167,7 @@ PAIR_MIN_ROUTING_LAYER := Metal2
 PAIR_MAX_ROUTING_LAYER := Metal5
 
 PAIR_ENV = RESULTS_DIR=$(PAIR_PNR) NETLIST=$(PAIR_NETLIST) SDC_FILE=$(PAIR_SDC) PNR_HOOKS=$(PNR_HOOKS) \
-  VIEWS_DIR=$(MEP_VIEWS) PAIR_MARGIN=$(PAIR_MARGIN) HOLD_SLACK_MARGIN=$(PAIR_HOLD_SLACK_MARGIN) \
+  VIEWS_DIR=$(COPY_VIEWS) PAIR_MARGIN=$(PAIR_MARGIN) HOLD_SLACK_MARGIN=$(PAIR_HOLD_SLACK_MARGIN) \
   MIN_ROUTING_LAYER=$(PAIR_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(PAIR_MAX_ROUTING_LAYER)
 
 $(PAIR_PNR)/settings: flow-settings
@@ -178,7 +182,7 @@ define pair_stage
 	$(PAIR_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/$(1).log $(PAIR_FLOW)/$(2).tcl
 endef
 
-PAIR_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.lef $(foreach corner,slow typ fast,addax_mep_$(corner).lib addax_mep_$(corner).clocks))
+PAIR_VIEWS := $(addprefix $(COPY_VIEWS)/,addax_mep.lef $(foreach corner,slow typ fast,addax_mep_$(corner).lib addax_mep_$(corner).clocks))
 
 $(eval $(call inputs,$(PAIR_PNR)/inputs/1_floorplan,$(PAIR_NETLIST) $(PAIR_VIEWS) $(PAIR_SETUP) $(PAIR_FLOW)/floorplan.tcl))
 $(PAIR_PNR)/1_floorplan.odb: $(PAIR_PNR)/inputs/1_floorplan
@@ -201,25 +205,25 @@ $(PAIR_PNR)/5_route.odb: $(PAIR_PNR)/inputs/5_route
 	$(call pair_stage,5_route,route)
 
 # the routed pair at the fast corner, since each session times one corner
-$(eval $(call inputs,$(PAIR_PNR)/inputs/5_route_fast,$(PAIR_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_fast.lib $(PAIR_FLOW)/report.tcl))
+$(eval $(call inputs,$(PAIR_PNR)/inputs/5_route_fast,$(PAIR_PNR)/5_route.odb $(COPY_VIEWS)/addax_mep_fast.lib $(PAIR_FLOW)/report.tcl))
 $(PAIR_PNR)/reports/5_route_fast.rpt: $(PAIR_PNR)/inputs/5_route_fast
 	$(PAIR_ENV) CORNERS=fast $(PNR) -exit -no_init -threads $(THREADS) -log $(PAIR_PNR)/logs/5_route_fast.log $(PAIR_FLOW)/report.tcl
 
 # layout stream, with the copies' own stream merged in
-$(eval $(call inputs,$(PAIR_PNR)/inputs/6_gds,$(PAIR_PNR)/5_route.odb $(MEP_PNR)/final.gds $(MEP_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py))
+$(eval $(call inputs,$(PAIR_PNR)/inputs/6_gds,$(PAIR_PNR)/5_route.odb $(COPY_PNR)/final.gds $(COPY_VIEWS)/addax_mep.lef $(PAIR_FLOW)/gds.py))
 $(PAIR_PNR)/final.gds: $(PAIR_PNR)/inputs/6_gds
-	python3 $(PAIR_FLOW)/gds.py def=$(PAIR_PNR)/final.def copy_lef=$(MEP_VIEWS)/addax_mep.lef \
-	  copy_gds=$(MEP_PNR)/final.gds out=$(@:.gds=.new.gds)
+	python3 $(PAIR_FLOW)/gds.py def=$(PAIR_PNR)/final.def copy_lef=$(COPY_VIEWS)/addax_mep.lef \
+	  copy_gds=$(COPY_PNR)/final.gds out=$(@:.gds=.new.gds)
 	mv $(@:.gds=.new.gds) $@
 
 # flat timing of the routed pair against its timing from the copies' models
 PAIR_TIMING := build/addax_pair/timing
-PAIR_TIMING_ENV = PAIR_PNR=$(PAIR_PNR) MEP_PNR=$(MEP_PNR) VIEWS_DIR=$(MEP_VIEWS) SDC_FILE=$(PAIR_SDC) OUT_DIR=$(PAIR_TIMING)
+PAIR_TIMING_ENV = PAIR_PNR=$(PAIR_PNR) MEP_PNR=$(COPY_PNR) VIEWS_DIR=$(COPY_VIEWS) SDC_FILE=$(PAIR_SDC) OUT_DIR=$(PAIR_TIMING)
 # the copies' parasitics at each corner, as their models were written from them
-PAIR_COPY_SPEF ?= $(MEP_VIEWS)/addax_mep_%.spef
+PAIR_COPY_SPEF ?= $(COPY_VIEWS)/addax_mep_%.spef
 
 .PHONY: pair-flat-timing
-pair-flat-timing: $(PAIR_PNR)/5_route.odb $(MEP_PNR)/5_route.odb $(MEP_VIEWS)/addax_mep_slow.lib $(MEP_VIEWS)/addax_mep_fast.lib
+pair-flat-timing: $(PAIR_PNR)/5_route.odb $(COPY_PNR)/5_route.odb $(COPY_VIEWS)/addax_mep_slow.lib $(COPY_VIEWS)/addax_mep_fast.lib
 	@mkdir -p $(PAIR_TIMING)
 	for corner in slow fast; do \
 	  for view in flat models; do \
@@ -271,7 +275,7 @@ density: $(MEP_PNR)/final.gds
 HANDOFF := build/handoff
 MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv
 
-.PHONY: pinlist pinlist-selftest handoff
+.PHONY: pinlist pinlist-selftest handoff-views
 pinlist: $(MEP_PNR)/5_route.odb
 	@mkdir -p $(HANDOFF)
 	$(MEP_ENV) CORNERS=slow PINLIST=$(MEP_PINLIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl
@@ -299,7 +303,7 @@ HANDOFF_FILES := $(MEP_PNR)/final.gds:addax_mep.gds $(MEP_VIEWS)/addax_mep.lef $
   $(foreach corner,$(MEP_CORNERS),$(addprefix $(MEP_VIEWS)/addax_mep_$(corner),.lib .clocks .spef)) \
   $(MEP_VIEWS)/addax_mep_func.sdc $(MEP_VIEWS)/addax_mep_shift.sdc
 
-handoff: views gds
+handoff-views: views gds
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory pinlist
 	$(PYTHON_EXE) flow/handoff.py design=addax_mep out=$(HANDOFF) report=$(MEP_SIGNOFF_REPORT) \

@@ -1,0 +1,136 @@
+# Release 1.1: a functional ECO on the routed database of release 1.0.
+# The RTL, model and bench changes are one patch, applied to a copy, so that
+# the stages above still build release 1.0 unchanged.
+ECO := build/addax_mep_eco
+ECO_PATCH := eco/seconds_load.patch
+ECO_SRC := $(ECO)/src
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*/*)
+ECO_SYNTH_DIR := $(ECO)/synth
+ECO_PNR := $(ECO)/pnr
+ECO_VIEWS := $(ECO)/views
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(MACRO_RTL))
+
+# registers whose next state the patch changes; the equivalence checks of
+# the result against the patched RTL prove that the list is whole
+ECO_REGISTERS := u_timebase.load_pending
+
+ECO_ENV = $(MEP_ENV) RESULTS_DIR=$(ECO_PNR) START=$(MEP_PNR)/5_route.odb EDITS=$(ECO_PNR)/edits.tcl
+
+.PHONY: eco-source eco-model-test eco-synth eco-route eco-views eco-gds eco-equiv
+
+# the patched copy of the sources
+$(eval $(call inputs,$(ECO)/inputs/source,$(ECO_PATCH) $(ECO_COPIED)))
+$(ECO_SRC)/applied: $(ECO)/inputs/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)
+	patch --batch --forward --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	cp $(ECO)/inputs/source $@
+
+eco-source: $(ECO_SRC)/applied
+
+# the patched model's tests, on the patched copy
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# synthesis of the patched RTL with the settings of release 1.0
+$(ECO_SYNTH_DIR)/rtl.f: $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+$(eval $(call inputs,$(ECO_SYNTH_DIR)/inputs,$(ECO_SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(ECO_RTL) $(MACRO_SDC) \
+    tools/synth.tcl tools/tools.mk))
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(SYNTH_RUN) top=addax_mep files=$(ECO_SYNTH_DIR)/rtl.f sdc=$(MACRO_SDC) out=$(ECO_SYNTH_DIR) \
+	  libs="$(SLOW_LIBS)" lefs="$(LEFS)" threads=$(THREADS) $(if $(LANES),parameters=LANES=$(LANES)) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/cells.txt
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# the patch's cells into the routed database of release 1.0, then placement,
+# routing, repair and fill of what changed; a make that works on the ECO's
+# folder as its own (below) leaves these out
+ifneq ($(MEP_PNR),$(ECO_PNR))
+$(eval $(call inputs,$(ECO_PNR)/inputs/eco,$(MEP_PNR)/5_route.odb $(MEP_PNR)/5_route.v $(ECO_SYNTH_DIR)/synth.v \
+    $(MEP_SETUP) $(MEP_FLOW)/eco.tcl $(MEP_FLOW)/eco_cone.py))
+$(ECO_PNR)/5_route.odb: $(ECO_PNR)/inputs/eco
+	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
+	$(PYTHON_EXE) $(MEP_FLOW)/eco_cone.py new=$(ECO_SYNTH_DIR)/synth.v old=$(MEP_PNR)/5_route.v \
+	  libs="$(SLOW_LIBS)" registers="$(ECO_REGISTERS)" out=$(ECO_PNR)/edits.tcl | tee $(ECO_PNR)/logs/5_eco_cone.log
+	$(ECO_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(ECO_PNR)/logs/5_eco.log $(MEP_FLOW)/eco.tcl
+
+eco-route: $(ECO_PNR)/5_route.odb
+endif
+
+# views and GDS by the stages of release 1.0, on the ECO's folders
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/5_route.odb MEP_PNR=$(ECO_PNR) MEP_VIEWS=$(ECO_VIEWS) \
+  MEP_NETLIST=$(ECO_SYNTH_DIR)/synth.v MEP_CHECKS=$(ECO)/checks
+
+eco-views: $(ECO_PNR)/5_route.odb
+	$(ECO_MAKE) views
+
+eco-gds: $(ECO_PNR)/5_route.odb
+	$(ECO_MAKE) gds
+
+# what the pair and the hand-off read of the ECO's copy
+ifneq ($(MEP_PNR),$(ECO_PNR))
+ECO_BUILT := $(addprefix $(ECO_VIEWS)/,addax_mep.lef addax_mep.v addax_mep_func.sdc addax_mep_shift.sdc \
+  $(foreach corner,$(MEP_CORNERS),addax_mep_$(corner).lib addax_mep_$(corner).clocks addax_mep_$(corner).spef)) \
+  $(ECO_PNR)/final.gds
+$(ECO_BUILT): eco-views ;
+endif
+
+# equivalence of the ECO's routed netlist with the patched RTL
+eco-equiv: $(ECO_PNR)/5_route.odb
+	$(EQUIV_RUN) top=addax_mep files=$(ECO_SYNTH_DIR)/rtl.f netlists="$(ECO_PNR)/5_route.v" \
+	  stages=$(ECO_SYNTH_DIR)/stages libs="$(SLOW_LIBS)" clocks="clk axi_clk" \
+	  constants="scan_en=0 test_mode=0" removed=scan_out out=$(ECO)/equiv threads=$(THREADS) \
+	  $(if $(LANES),parameters=LANES=$(LANES))
+
+# the project's own checks on the ECO's layout and views; the scan chains are
+# those of release 1.0, whose placement stage stitched them
+ECO_OWN_MAKE = $(ECO_MAKE) NETSIM_DIR=$(ECO)/netsim SCAN_RECORD=$(MEP_PNR)/logs/3_place.log
+
+.PHONY: eco-check-floorplan eco-own-checks signoff-eco ci-eco
+
+eco-check-floorplan: $(ECO_PNR)/5_route.odb
+	$(MEP_ENV) DEF_FILE=$(ECO_PNR)/5_route.def $(OPENROAD) tests/check_floorplan.tcl
+
+eco-own-checks: eco-views eco-check-floorplan
+	$(ECO_OWN_MAKE) check-clock-tree check-liberty scan-shift xprop
+
+signoff-eco: $(ECO_SYNTH_DIR)/synth.v eco-views
+	signoff run signoff/addax_mep_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# the hand-off set of release 1.1, with the ECO's sign-off verdict
+handoff: eco-views
+	$(ECO_MAKE) MEP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/addax_mep_eco/report.json handoff-views
+
+# continuous integration: the patch, the ECO through detailed routing, its
+# equivalence with the patched RTL, and the function checks of its configuration
+ci-eco: eco-route
+	$(MAKE) --no-print-directory eco-equiv; equiv=$$?; \
+	signoff run signoff/addax_mep_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_eco; function=$$?; \
+	signoff run signoff/addax_mep_eco.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_eco; layout=$$?; \
+	test $$equiv -eq 0 -a $$function -eq 0 -a $$layout -eq 0
+
+# the patch's bench against the RTL of release 1.0: its pps run must fail on
+# the seconds sweep, with the pulse at the edge of the second write's flag
+ECO_FIRST := $(ECO)/bench_first
+
+.PHONY: eco-bench-first
+eco-bench-first: $(ECO_SRC)/applied
+	rm -rf $(ECO_FIRST)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module addax_mep_tb -I$(ECO_SRC)/tb --Mdir $(ECO_FIRST) $(KIT_MODELS) $(MACRO_RTL) \
+	  $(ECO_SRC)/tb/addax_mep_tb.sv > $(ECO_FIRST).log 2>&1 || { tail -20 $(ECO_FIRST).log; exit 1; }
+	$(ECO_FIRST)/Vaddax_mep_tb +test=pps +period_ns=8 > $(ECO_FIRST)/pps.log 2>&1; \
+	  grep 'seconds sweep\|BENCH' $(ECO_FIRST)/pps.log; \
+	  ! tail -1 $(ECO_FIRST)/pps.log | grep -qx 'BENCH PASS' && \
+	  grep -q '^BENCH FAIL tb: seconds sweep, pulse at w + 1: ' $(ECO_FIRST)/pps.log
+	@echo 'eco-bench-first: the pps run fails on the RTL of release 1.0, at the pulse on the pending flag'

@@ -29,6 +29,7 @@ whole sign-off of the macro, clean checkout  57      signoff  +0.705   0       +
 whole sign-off of the pair, clean checkout   57      signoff  +1.025   0       +0.158   0     0      signoff_whole
 release 1.0, macro, fresh clone              57      signoff  +0.705   0       +0.079   0     0      signoff_release
 release 1.0, pair, fresh clone               57      signoff  +1.025   0       +0.158   0     0      signoff_release
+ECO of release 1.1, whole sign-off trial     57      signoff  +0.705   0       +0.079   0     0      eco_seconds_load
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.

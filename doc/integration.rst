@@ -255,12 +255,15 @@ later release of the macro with Activ and GatPoly fill.
 Hand-off views
 --------------
 
-``make handoff`` builds the views and the GDS and collects them with a pin
-list in ``build/handoff/``, together with a manifest (``manifest.json``, and
-``manifest.txt`` to read). The manifest gives the commit, each file with its
-size and SHA-256 checksum, and the sign-off verdict where the sign-off report
-was run on the same layout, stream and netlist. ``make views`` and ``make gds`` build the views alone, under
-``build/addax_mep/views`` and ``build/addax_mep/pnr/final.gds``. The views
+``make handoff`` builds the views and the GDS of release 1.1 and collects
+them with a pin list in ``build/handoff/``, together with a manifest
+(``manifest.json``, and ``manifest.txt`` to read). The manifest gives the
+commit, each file with its size and SHA-256 checksum, and the verdict of the
+ECO's sign-off where its report was run on the same layout, stream and
+netlist. ``make eco-views`` and ``make eco-gds`` build release 1.1's views
+alone, under ``build/addax_mep_eco/views`` and
+``build/addax_mep_eco/pnr/final.gds``, and ``make views`` and ``make gds``
+those of release 1.0 under ``build/addax_mep``. The views
 come from the routed database, one timing session a corner, from
 constraints without the driving-cell lines.
 

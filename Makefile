@@ -140,7 +140,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exception
 
 ci-flow: $(MEP_PNR)/5_route.odb
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
-	$(MAKE) eco-views pair-route && \
+	$(MAKE) eco-models pair-route && \
 	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
@@ -148,7 +148,7 @@ ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
-	$(MAKE) eco-views pair-place && \
+	$(MAKE) eco-models pair-place && \
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 

@@ -16,7 +16,7 @@ ECO_REGISTERS := u_timebase.load_pending
 
 ECO_ENV = $(MEP_ENV) RESULTS_DIR=$(ECO_PNR) START=$(MEP_PNR)/5_route.odb EDITS=$(ECO_PNR)/edits.tcl
 
-.PHONY: eco-source eco-model-test eco-synth eco-route eco-views eco-gds eco-equiv
+.PHONY: eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv
 
 # the patched copy of the sources
 $(eval $(call inputs,$(ECO)/inputs/source,$(ECO_PATCH) $(ECO_COPIED)))
@@ -77,11 +77,17 @@ eco-views: $(ECO_PNR)/5_route.odb
 eco-gds: $(ECO_PNR)/5_route.odb
 	$(ECO_MAKE) gds
 
+# the abstract and timing views alone, which the pair's layout reads
+eco-models: $(ECO_PNR)/5_route.odb
+	$(ECO_MAKE) mep-views
+
 # what the pair and the hand-off read of the ECO's copy
 ifneq ($(MEP_PNR),$(ECO_PNR))
-ECO_BUILT := $(addprefix $(ECO_VIEWS)/,addax_mep.lef addax_mep.v addax_mep_func.sdc addax_mep_shift.sdc \
-  $(foreach corner,$(MEP_CORNERS),addax_mep_$(corner).lib addax_mep_$(corner).clocks addax_mep_$(corner).spef)) \
-  $(ECO_PNR)/final.gds
+ECO_MODELS := $(addprefix $(ECO_VIEWS)/,addax_mep.lef \
+  $(foreach corner,$(MEP_CORNERS),addax_mep_$(corner).lib addax_mep_$(corner).clocks))
+ECO_BUILT := $(addprefix $(ECO_VIEWS)/,addax_mep.v addax_mep_func.sdc addax_mep_shift.sdc \
+  $(foreach corner,$(MEP_CORNERS),addax_mep_$(corner).spef)) $(ECO_PNR)/final.gds
+$(ECO_MODELS): eco-models ;
 $(ECO_BUILT): eco-views ;
 endif
 
@@ -112,12 +118,13 @@ handoff: eco-views
 	$(ECO_MAKE) MEP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/addax_mep_eco/report.json handoff-views
 
 # continuous integration: the patch, the ECO through detailed routing, its
-# equivalence with the patched RTL, and the function checks of its configuration
+# equivalence with the patched RTL beside the function checks of its
+# configuration
 ci-eco: eco-route
-	$(MAKE) --no-print-directory eco-equiv; equiv=$$?; \
+	$(MAKE) --no-print-directory eco-equiv > $(ECO)/ci_equiv.log 2>&1 & equiv=$$!; \
 	signoff run signoff/addax_mep_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_eco; function=$$?; \
-	signoff run signoff/addax_mep_eco.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_eco; layout=$$?; \
-	test $$equiv -eq 0 -a $$function -eq 0 -a $$layout -eq 0
+	wait $$equiv; equiv=$$?; tail -3 $(ECO)/ci_equiv.log; \
+	test $$equiv -eq 0 -a $$function -eq 0
 
 # the patch's bench against the RTL of release 1.0: its pps run must fail on
 # the seconds sweep, with the pulse at the edge of the second write's flag

@@ -276,9 +276,11 @@ HANDOFF := build/handoff
 MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv
 
 .PHONY: pinlist pinlist-selftest handoff-views
+PINLIST_RUN = $(MEP_ENV) CORNERS=slow PINLIST=$(MEP_PINLIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl
+
 pinlist: $(MEP_PNR)/5_route.odb
 	@mkdir -p $(HANDOFF)
-	$(MEP_ENV) CORNERS=slow PINLIST=$(MEP_PINLIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl
+	$(PINLIST_RUN)
 
 # the pin list must refuse a scratch copy of the layout with one chain pin moved
 PINLIST_TEST := build/pinlist_test
@@ -305,7 +307,8 @@ HANDOFF_FILES := $(MEP_PNR)/final.gds:addax_mep.gds $(MEP_VIEWS)/addax_mep.lef $
 
 handoff-views: views gds
 	rm -rf $(HANDOFF)
-	$(MAKE) --no-print-directory pinlist
+	@mkdir -p $(HANDOFF)
+	$(PINLIST_RUN)
 	$(PYTHON_EXE) flow/handoff.py design=addax_mep out=$(HANDOFF) report=$(MEP_SIGNOFF_REPORT) \
 	  files="$(HANDOFF_FILES)" made=$(notdir $(MEP_PINLIST)):$(MEP_PNR)/5_route.odb \
 	  sources="$(MEP_PNR)/final.gds $(MEP_PNR)/final.def $(MEP_NETLIST)"

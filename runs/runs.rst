@@ -30,6 +30,10 @@ whole sign-off of the pair, clean checkout   57      signoff  +1.025   0       +
 release 1.0, macro, fresh clone              57      signoff  +0.705   0       +0.079   0     0      signoff_release
 release 1.0, pair, fresh clone               57      signoff  +1.025   0       +0.158   0     0      signoff_release
 ECO of release 1.1, whole sign-off trial     57      signoff  +0.705   0       +0.079   0     0      eco_seconds_load
+release 1.1, release 1.0 macro, fresh clone  57      signoff  +0.705   0       +0.079   0     0      signoff_release_1_1
+release 1.1, ECO, fresh clone                57      signoff  +0.705   0       +0.079   0     0      signoff_release_1_1
+release 1.1, ECO, release bars               57      signoff  +0.705   0       +0.079   0     0      signoff_release_1_1
+release 1.1, pair on the ECO copies          57      signoff  +0.959   0       +0.158   0     0      signoff_release_1_1
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -39,7 +43,8 @@ ECO of release 1.1, whole sign-off trial     57      signoff  +0.705   0       +
 the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the
 whole runs counts both the router's markers and the kit's deck.
 
-``signoff.csv`` holds the main figures of both levels as the sign-off
-command wrote them with ``--record`` in the whole run of the record
-``signoff_release``, which left the file byte for byte as it was; its record check
-compares later runs with it.
+``signoff.csv`` holds the main figures of release 1.0's macro, the ECO of
+release 1.1 and the pair as the sign-off command wrote them with
+``--record`` in the whole run of the record ``signoff_release_1_1``, which
+kept release 1.0's rows, added the ECO's and renewed the pair's; its record
+check compares later runs with it.

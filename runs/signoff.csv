@@ -14,17 +14,32 @@ addax_mep,setup_slack_ns,0.704707
 addax_mep,synth_cells,97702
 addax_mep,timed_endpoints,77965
 addax_mep,wire_length_um,6.06817e+06
+addax_mep_eco,bench_passthrough_cycles,3
+addax_mep_eco,bench_segment_cycles,7488
+addax_mep_eco,cell_area_um2,2.08375e+06
+addax_mep_eco,core_area_um2,5.4749e+06
+addax_mep_eco,die_area_um2,5.67642e+06
+addax_mep_eco,excepted_endpoints,454
+addax_mep_eco,exceptions,11
+addax_mep_eco,hold_slack_ns,0.079084
+addax_mep_eco,max_delays_ns,8
+addax_mep_eco,period_ns,8
+addax_mep_eco,power_mw,104.019
+addax_mep_eco,setup_slack_ns,0.704813
+addax_mep_eco,synth_cells,97657
+addax_mep_eco,timed_endpoints,77965
+addax_mep_eco,wire_length_um,6.07009e+06
 addax_pair,bench_pair_passthrough_cycles,6
 addax_pair,cell_area_um2,7019.91
 addax_pair,core_area_um2,1.18648e+07
 addax_pair,die_area_um2,1.19114e+07
 addax_pair,excepted_endpoints,8
 addax_pair,exceptions,7
-addax_pair,hold_slack_ns,0.158295
+addax_pair,hold_slack_ns,0.158294
 addax_pair,max_delays_ns,12.6915
 addax_pair,period_ns,8
 addax_pair,power_mw,208.385
-addax_pair,setup_slack_ns,1.02473
+addax_pair,setup_slack_ns,0.958633
 addax_pair,synth_cells,0
 addax_pair,timed_endpoints,828
-addax_pair,wire_length_um,27924.7
+addax_pair,wire_length_um,27920.3

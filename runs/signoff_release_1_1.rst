@@ -145,3 +145,21 @@ faults``, with ``PASS record 17 of 17 items passed`` against the rows that
 the whole run wrote, ``lvs`` in 1,140 s and ``drc`` in 1,310 s. As in
 release 1.0, the release leaves out the kit's extra DRC rules because the
 design is over 10,000 cells; the whole run ran them and they passed.
+
+Hand-off
+--------
+
+``make handoff`` again at commit d8e53d4, which adds this record, with the
+renewed ``runs/signoff.csv`` committed, so that the checkout was clean::
+
+    handoff: 15 files in build/handoff, commit d8e53d45d91a (clean)
+    handoff: sign-off verdict PASS, from build/signoff/addax_mep_eco/report.json
+
+    addax_mep.gds             258296164  0fc1a1867e8dc8adbd9e4e0c27c6071a582cf02ddadc27675feb3f9f478303a2
+    addax_mep.lef                151103  9fd9887adbded27c739a9e2493c5cac08d308448aa3da8eff19187dac5c15066
+    addax_mep_slow.lib           778960  7974fbf2da2a7530f2ca55fa40c082dd79c00b508b587b897c30a7bfc043a69b
+    addax_mep_pins.csv            31938  b957b878526df01dec9b06b9f8ca1f005d283b2f15c5b81a810d63a8a747da9a
+
+The GDS, LEF, netlist, views and pin list are those of the ECO's database,
+and the manifest's verdict is the ECO's whole sign-off, whose report read
+the same GDS, DEF and synthesis netlist.

@@ -95,25 +95,24 @@ copies, IR drop 0.03%, 928 placed cells of its own, DRC (563 s) and LVS
 (416 s) clean with the copies as black boxes that passed in the macro's
 report.
 
-Why the two rows stay. The sign-off command reads a port budget against
-the mean clock arrival of the level's own registers, and the pair has none:
-the copies' registers lie inside their Liberty models. The pair's
-constraints give each budget against the copies' own mean arrival, which
-the command then reads as the copies' clock tree added to the budget (0.82
-to 1.93 ns by corner). Within the one hour that the closing issue allowed,
-a scratch configuration with ``against = "pin"`` on the pair's ports was
-run with ``--only sdc`` at commit 98c2e27 in an out folder of its own. The
-command read the same windows against the copies' clock pin as against the
-mean: chain inputs [1.836, 5.63] ns at slow, [1.162, 4.885] at typical and
-[0.779, 4.460] at fast. A port entry has no corner key, and every mode must
-hold a slow and a fast corner, so one window a port can't hold a budget
-that moves with the copies' tree by corner, and no entry can state the
-budget in the command's terms without easing it at some corner. The rows
-stay, and ``make pair-flat-timing`` stands in: in this run it timed the pair
-flat through both copies' routed netlists and through their models, and
-every group agreed within 48 ps (worst: reset setup at slow, -0.048 ns),
-with flat hold +0.079 ns at fast. The sign-off command in this run was
-version 1.6d, the same as at the try.
+Why the two rows stay. The sign-off command reads a port budget against the
+mean clock arrival of the level's own registers, and the pair has none: the
+copies' registers lie inside their Liberty models. The pair's constraints
+give each budget against the copies' own mean arrival, which the command
+then reads as the copies' clock tree added to the budget (0.82 to 1.93 ns
+by corner). In a further try, a scratch configuration with ``against =
+"pin"`` on the pair's ports was run with ``--only sdc`` at commit 98c2e27
+in an out folder of its own. The command read the same windows against the
+copies' clock pin as against the mean: chain inputs [1.836, 5.63] ns at
+slow, [1.162, 4.885] at typical and [0.779, 4.460] at fast. A port entry
+has no corner key, and every mode must hold a slow and a fast corner, so
+one window a port can't hold a budget that moves with the copies' tree by
+corner, and no entry can state the budget in the command's terms without
+easing it at some corner. The rows stay, and ``make pair-flat-timing``
+stands in: in this run it timed the pair flat through both copies' routed
+netlists and through their models, and every group agreed within 48 ps
+(worst: reset setup at slow, -0.048 ns), with flat hold +0.079 ns at fast.
+The sign-off command in this run was version 1.6d, the same as at the try.
 
 Project checks
 --------------

@@ -400,6 +400,51 @@ class Tracker:
         return tracked_echoes
 
 
+# timebase
+
+CYCLES_MAX = (1 << 27) - 1
+
+
+class Timebase:
+    """Seconds, cycle count, time-valid bit and pending load, one core edge at a time."""
+
+    def __init__(self, release="1.1"):
+        if release not in ("1.0", "1.1"):
+            raise ModelError(f"unknown release {release}")
+        self.release = release
+        self.seconds = 0
+        self.cycles = 0
+        self.time_valid = False
+        self.load_pending = False
+        self.seconds_next = 0
+        self.flag = False
+
+    def edge(self, pulse=False, write=None):
+        """One edge: pulse is tb_pps_in as sampled, write a SECONDS_NEXT value set at this edge.
+
+        The pending flag of a write rises one edge after SECONDS_NEXT changes.
+        """
+        if pulse:
+            self.cycles = 0
+            if self.load_pending:
+                self.seconds = self.seconds_next
+                self.time_valid = True
+            else:
+                self.seconds = (self.seconds + 1) % (1 << 32)
+            # a pulse that takes a pending load clears it from release 1.1 on
+            if self.release == "1.0":
+                self.load_pending = self.flag
+            else:
+                self.load_pending = self.flag and not self.load_pending
+        else:
+            self.cycles = min(self.cycles + 1, CYCLES_MAX)
+            if self.flag:
+                self.load_pending = True
+        self.flag = write is not None
+        if write is not None:
+            self.seconds_next = write & 0xFFFFFFFF
+
+
 # whole case
 
 @dataclasses.dataclass

@@ -28,7 +28,7 @@ module mep_timebase (
       cycles       <= '0;
       seconds      <= load_pending ? seconds_next : seconds + 32'd1;
       time_valid   <= time_valid | load_pending;
-      load_pending <= seconds_load;
+      load_pending <= seconds_load && !load_pending;
     end else begin
       if (cycles != '1) begin
         cycles <= cycles + 27'd1;

@@ -912,6 +912,109 @@ module addax_mep_tb;
              u_local.received - u_local.time_valid_records);
     if (u_local.time_valid_records == 0 || u_local.time_valid_records == u_local.received)
       fail("records did not show both states of the time-valid bit");
+    sweep_seconds_write();
+  endtask
+
+  // core edge at a fixed phase to both clocks, so that every write meets the same handshake
+  task automatic anchor_edge(output longint anchor);
+    @(posedge axi_clk);
+    @(negedge clk);
+    #(1.0);
+    anchor = u_local.edge_index;
+  endtask
+
+  // pulse sampled at the given edge of the scoreboard's count
+  task automatic pulse_at_edge(input longint target);
+    while (u_local.edge_index < target - 1) begin
+      @(negedge clk);
+      #(1.0);
+    end
+    u_pps.pulse();
+  endtask
+
+  // a second write of SECONDS_NEXT while a load is pending, with a pulse on every edge around it
+  // The edge w at which the write sets SECONDS_NEXT is not seen at the ports. Each trial starts
+  // the second write at an anchored edge a and samples a pulse at a + d. In every release a
+  // pulse takes SECONDS_NEXT as it stood before its edge, so the first d whose pulse takes the
+  // new value is w + 1 - a. That edge must lie at least two trials inside the window. The
+  // scoreboard then replays all trials with w known and gives the seconds after each pulse.
+  localparam int SWEEP_EDGES = 40;
+
+  task automatic sweep_seconds_write();
+    logic [31:0] earlier [1:SWEEP_EDGES];
+    logic [31:0] later [1:SWEEP_EDGES];
+    logic [31:0] seen [1:SWEEP_EDGES][0:2];
+    longint start [1:SWEEP_EDGES];
+    int first_pulse [1:SWEEP_EDGES];
+    logic [31:0] value;
+    longint anchor;
+    int boundary;
+    int offset;
+    bit ordered;
+
+    // trials
+    u_local.seconds_defer();
+    for (int d = 1; d <= SWEEP_EDGES; d++) begin
+      earlier[d] = 32'h4000_0000 + 32'(d << 8);
+      later[d] = 32'h5000_0000 + 32'(d << 8);
+      anchor_edge(anchor);
+      u_local.seconds_write_deferred(earlier[d], anchor);
+      u_axi.write_ok(SECONDS_NEXT, earlier[d]);
+      wait_cycles(20);
+      first_pulse[d] = u_local.deferred_pulses;
+      anchor_edge(anchor);
+      start[d] = anchor;
+      u_local.seconds_write_deferred(later[d], anchor);
+      fork
+        u_axi.write_ok(SECONDS_NEXT, later[d]);
+        pulse_at_edge(anchor + d);
+      join
+      u_axi.read_ok(SECONDS, seen[d][0]);
+      for (int k = 1; k < 3; k++) begin
+        u_pps.pulse();
+        u_axi.read_ok(SECONDS, seen[d][k]);
+      end
+    end
+
+    // first trial whose pulse took the later value
+    boundary = 0;
+    ordered = 1'b1;
+    for (int d = 1; d <= SWEEP_EDGES; d++) begin
+      if (seen[d][0] === later[d]) begin
+        if (boundary == 0)
+          boundary = d;
+      end else if (seen[d][0] !== earlier[d] || boundary != 0) begin
+        ordered = 1'b0;
+      end
+    end
+    if (!ordered || boundary < 3 || boundary > SWEEP_EDGES - 2) begin
+      for (int d = 1; d <= SWEEP_EDGES; d++)
+        $display("seconds sweep: pulse %0d edges after the write began, SECONDS %h, written %h then %h",
+                 d, seen[d][0], earlier[d], later[d]);
+      fail($sformatf("seconds sweep: the first pulse does not change once from the earlier to the later value, two trials or more inside the %0d edges",
+                     SWEEP_EDGES));
+      return;
+    end
+    u_local.seconds_resolve(boundary - 1);
+    $display("seconds sweep: SECONDS_NEXT set %0d edges after the write began, pending flag at the pulse of trial %0d of %0d",
+             boundary - 1, boundary, SWEEP_EDGES);
+
+    // every trial against the replay
+    for (int d = 1; d <= SWEEP_EDGES; d++) begin
+      offset = d - boundary + 1;
+      if (u_local.deferred_pulse_edge[first_pulse[d]] != start[d] + d)
+        fail($sformatf("seconds sweep: pulse of trial %0d at edge %0d, placed for %0d", d,
+                       u_local.deferred_pulse_edge[first_pulse[d]], start[d] + d));
+      for (int k = 0; k < 3; k++)
+        if (seen[d][k] !== u_local.deferred_pulse_seconds[first_pulse[d] + k])
+          fail($sformatf("seconds sweep, pulse at w %s %0d: SECONDS after pulse %0d reads %h, expected %h",
+                         offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, k + 1, seen[d][k],
+                         u_local.deferred_pulse_seconds[first_pulse[d] + k]));
+    end
+    u_axi.expect_read(SECONDS, u_local.seconds_now(), "SECONDS after the sweep");
+    u_axi.read_ok(STATUS, value);
+    if (value[2:1] != 2'b01)
+      fail($sformatf("STATUS %h after the sweep, expected bits 2:1 = 01", value));
   endtask
 
   task automatic run_dense();

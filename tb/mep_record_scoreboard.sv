@@ -17,6 +17,7 @@ module mep_record_scoreboard #(
 
   localparam longint CYCLES_MAX = (longint'(1) << 27) - 1;
   localparam int RELEASE_EDGES = 4;
+  localparam int MAX_DEFERRED = 256;
 
   string  name;
   int     errors;
@@ -55,6 +56,20 @@ module mep_record_scoreboard #(
   bit     pulse_known;
   int     since_release;
   longint write_begin_edge;
+
+  // deferred timebase, for writes whose edge at the core is found afterwards
+  bit     deferring;
+  longint defer_edge;
+  logic [31:0] defer_seconds;
+  bit     defer_time_valid;
+  bit     defer_load_pending;
+  logic [31:0] defer_load_value;
+  int     deferred_pulses;
+  longint deferred_pulse_edge [0:MAX_DEFERRED - 1];
+  logic [31:0] deferred_pulse_seconds [0:MAX_DEFERRED - 1];
+  int     deferred_writes;
+  longint deferred_write_start [0:MAX_DEFERRED - 1];
+  logic [31:0] deferred_write_value [0:MAX_DEFERRED - 1];
 
   // field sync stamps in two tables
   // The table from before the last reset stays for records that were still on the chain.
@@ -97,6 +112,9 @@ module mep_record_scoreboard #(
     stamps_checked = 0;
     edge_index = 0;
     write_begin_edge = 0;
+    deferring = 1'b0;
+    deferred_pulses = 0;
+    deferred_writes = 0;
     epoch = 0;
     previous_valid = 1'b0;
     in_reset = 1'b0;
@@ -186,6 +204,83 @@ module mep_record_scoreboard #(
     load_value = value;
   endfunction
 
+  // one edge of the seconds, with load_value standing for SECONDS_NEXT before the edge
+  // A pulse that takes a pending load clears it, even when a later write raises the
+  // pending flag at the same edge, so each written value is taken by one pulse only.
+  function automatic void step_seconds(input bit pulse, input bit flag);
+    if (pulse) begin
+      if (load_pending) begin
+        seconds = load_value;
+        time_valid = 1'b1;
+      end else begin
+        seconds = seconds + 1;
+      end
+      load_pending = flag && !load_pending;
+    end else if (flag) begin
+      load_pending = 1'b1;
+    end
+  endfunction
+
+  // writes that may meet a pulse
+  // The test gives each write the edge at which it began, and the write's latency to
+  // SECONDS_NEXT once it has found it. Pulses are logged until then, and no field may
+  // start, because its stamp would not be known.
+  function automatic void seconds_defer();
+    if (deferring)
+      fail("seconds deferred twice");
+    deferring = 1'b1;
+    defer_edge = edge_index;
+    defer_seconds = seconds;
+    defer_time_valid = time_valid;
+    defer_load_pending = load_pending;
+    defer_load_value = load_value;
+    deferred_pulses = 0;
+    deferred_writes = 0;
+  endfunction
+
+  function automatic void seconds_write_deferred(input logic [31:0] value, input longint start_edge);
+    if (!deferring || deferred_writes >= MAX_DEFERRED) begin
+      fail("SECONDS_NEXT write outside a deferral or beyond its table");
+      return;
+    end
+    deferred_write_start[deferred_writes] = start_edge;
+    deferred_write_value[deferred_writes] = value;
+    deferred_writes++;
+  endfunction
+
+  // SECONDS_NEXT changes at the edge start + latency, and the pending flag rises at the next edge
+  function automatic void seconds_resolve(input int latency);
+    int next_pulse;
+    int next_write;
+    bit flag;
+    bit set;
+    seconds = defer_seconds;
+    time_valid = defer_time_valid;
+    load_pending = defer_load_pending;
+    load_value = defer_load_value;
+    next_pulse = 0;
+    next_write = 0;
+    flag = 1'b0;
+    for (longint e = defer_edge + 1; e <= edge_index; e++) begin
+      bit pulse;
+      pulse = next_pulse < deferred_pulses && deferred_pulse_edge[next_pulse] == e;
+      set = next_write < deferred_writes && deferred_write_start[next_write] + latency == e;
+      step_seconds(pulse, flag);
+      flag = set;
+      if (set) begin
+        load_value = deferred_write_value[next_write];
+        next_write++;
+      end
+      if (pulse) begin
+        deferred_pulse_seconds[next_pulse] = seconds;
+        next_pulse++;
+      end
+    end
+    if (next_write != deferred_writes || flag)
+      fail("a deferred SECONDS_NEXT write had not reached the core when it was resolved");
+    deferring = 1'b0;
+  endfunction
+
   function automatic logic [31:0] seconds_now();
     return seconds;
   endfunction
@@ -215,17 +310,19 @@ module mep_record_scoreboard #(
                          pulse ? "pulse" : "field sync", RELEASE_EDGES, edge_index));
         since_release++;
       end
+      step_seconds(pulse, 1'b0);
       if (pulse) begin
-        if (load_pending) begin
-          seconds = load_value;
-          time_valid = 1'b1;
-          load_pending = 1'b0;
-        end else begin
-          seconds = seconds + 1;
-        end
         last_pulse = edge_index;
         pulse_known = 1'b1;
+        if (deferring && deferred_pulses >= MAX_DEFERRED)
+          fail("deferred pulse table full");
+        else if (deferring) begin
+          deferred_pulse_edge[deferred_pulses] = edge_index;
+          deferred_pulses++;
+        end
       end
+      if (field_start && deferring && enabled && check_time)
+        fail($sformatf("field sync at edge %0d while the seconds are deferred", edge_index));
       if (field_start) begin
         if (field_total[epoch] < MAX_FIELDS) begin
           count = edge_index - last_pulse;

@@ -218,6 +218,51 @@ def test_skipped_field_empties_tracks():
     assert (item.track, item.paired) == (1, False)
 
 
+def seconds_after_pulses(flag_offset, release):
+    """Two writes of SECONDS_NEXT, the second's pending flag flag_offset edges after a pulse."""
+    timebase = model.Timebase(release)
+    pulse_edges = (100, 140, 180)
+    write_edges = {10: 0x4000, 100 + flag_offset - 1: 0x5000}
+    seen = []
+    for edge in range(200):
+        pulse = edge in pulse_edges
+        timebase.edge(pulse, write_edges.get(edge))
+        if pulse:
+            seen.append(timebase.seconds)
+    assert timebase.time_valid and not timebase.load_pending
+    return seen
+
+
+def test_seconds_load_meeting_a_pulse():
+    expected = {
+        -2: [0x5000, 0x5001, 0x5002],
+        -1: [0x5000, 0x5001, 0x5002],
+        0: [0x5000, 0x5001, 0x5002],
+        1: [0x4000, 0x5000, 0x5001],
+        2: [0x4000, 0x5000, 0x5001],
+    }
+    for offset, seconds in expected.items():
+        assert seconds_after_pulses(offset, "1.1") == seconds
+
+
+def test_release_1_0_differs_only_with_the_flag_at_the_pulse():
+    for offset in (-2, -1, 1, 2):
+        assert seconds_after_pulses(offset, "1.0") == seconds_after_pulses(offset, "1.1")
+    assert seconds_after_pulses(0, "1.0") == [0x5000, 0x5000, 0x5001]
+
+
+def test_single_write_at_a_pulse_waits_for_the_next():
+    timebase = model.Timebase()
+    seen = []
+    for edge in range(100):
+        pulse = edge in (40, 80)
+        timebase.edge(pulse, 0x7000 if edge == 39 else None)
+        if pulse:
+            seen.append((timebase.seconds, timebase.load_pending, timebase.cycles))
+    assert seen == [(1, True, 0), (0x7000, False, 0)]
+    assert timebase.cycles == 19
+
+
 @pytest.mark.parametrize("name", CASE_FOLDERS)
 def test_case_files_match_model(name):
     _, failures = model.check_case(CASES / name)

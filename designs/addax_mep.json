@@ -3,6 +3,7 @@
   "files": [
     "rtl/mep_sync.sv",
     "rtl/mep_reset_sync.sv",
+    "rtl/mep_reset_dist.sv",
     "rtl/mep_clock_gate.sv",
     "rtl/mep_sram_2p.sv",
     "rtl/mep_sram_1p.sv",

@@ -439,8 +439,12 @@ Resets
 Both resets are active low. Each is asserted asynchronously and released
 through a two-stage synchronizer of its own clock, and each reaches the
 other clock domain through a further two-stage synchronizer, where it clears
-that domain's end of the register handshake. ``test_mode`` bypasses the
-reset synchronizers and must be 0 in function.
+that domain's end of the register handshake. The core reset then passes one
+distribution register for each floorplan region, which is cleared
+asynchronously by the synchronizer and set on the next ``clk`` edge, so every
+register of the ``clk`` domain leaves reset on the same edge. ``test_mode``
+bypasses the synchronizers and the distribution registers and must be 0 in
+function.
 
 .. list-table::
    :header-rows: 1
@@ -456,13 +460,11 @@ reset synchronizers and must be 0 in function.
        edge after ``rst_n`` falls, because the chain is cleared through a
        second synchronizer so that its outputs change only on clock edges.
        A west beat taken at one of these three edges is lost.
-       ``chain_in_ready``
-       and ``chain_out_active`` rise again on the fifth ``clk`` edge after
-       ``rst_n`` rises. ``tb_pps_out`` keeps passing the pulse. The slave can
-       still accept a transfer on the first two ``axi_clk`` edges after
-       ``rst_n`` falls, and accepts none from the third until the core is out
-       of reset and that has reached ``axi_clk``. A transfer accepted and not
-       yet answered ends with SLVERR.
+       ``tb_pps_out`` keeps passing the pulse. The slave can still accept a
+       transfer on the first two ``axi_clk`` edges after ``rst_n`` falls, and
+       accepts none from the third until the core is out of reset and that
+       has reached ``axi_clk``. A transfer accepted and not yet answered ends
+       with SLVERR. The release is given edge by edge below.
    * - ``axi_rst_n``
      - Clears the ``axi_clk`` domain and, through its synchronizer, the
        core's end of the register handshake. Register contents, the data
@@ -470,10 +472,41 @@ reset synchronizers and must be 0 in function.
        core has been applied whole. A transfer cut by this reset gets no
        response.
 
+The release of ``rst_n`` counts from E1, the first ``clk`` edge at which
+``rst_n`` is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - event
+   * - E1
+     - The synchronizer's first stage takes 1.
+   * - E2
+     - The synchronizer releases the distribution registers.
+   * - E3
+     - Every distribution register takes 1 on this edge. Capture,
+       correlation, pursuit, tracker, registers and timebase run from E4, so
+       a stream word with ``st_valid`` at E4 is the first one captured and
+       the cycle count steps first at E4.
+   * - E5
+     - The chain's own resynchronizer, fed from the east edge's distribution
+       register, releases the chain.
+   * - E6
+     - ``chain_in_ready``, ``chain_out_active`` and the chain's valid
+       registers leave reset (E5 in release 1.x).
+   * - E3 + 2 ``axi_clk`` edges
+     - The AXI side sees the control band's distribution register high, at
+       the earliest. ``s_axi_awready`` and ``s_axi_arready`` rise no earlier.
+
 Each reset must be held low for at least 8 ``axi_clk`` periods (128 ns)
-while both clocks run. An access may start in the first ``axi_clk`` cycle
-after a reset ends. It is held off until both ends of the handshake are out
-of reset and then completes normally.
+while both clocks run. The length covers the synchronizer and the
+distribution register (3 ``clk`` cycles), the other domain's synchronizer
+(2 ``axi_clk`` cycles) and one round trip of the register handshake
+(4 ``axi_clk`` cycles), 120 ns in all. An access may start in the first
+``axi_clk`` cycle after a reset ends. It is held off until both ends of the
+handshake are out of reset and then completes normally.
 
 At power-up with ``rst_n`` low, the chain outputs are defined from the third
 ``clk`` edge, ``tb_pps_out`` from the first edge after ``tb_pps_in`` is

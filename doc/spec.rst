@@ -47,16 +47,22 @@ are 0, in ``shift`` both are 1.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Both are active low, asserted asynchronously and released through a
-two-stage reset synchronizer of their own clock. ``test_mode`` bypasses the
-synchronizers. Each reset is also synchronized into the other clock domain,
+two-stage reset synchronizer of their own clock. The core reset then drives
+one distribution register for each floorplan region (ring and capture, the
+lane array's two halves, profile, control band, history, and the west and
+east edges), cleared asynchronously by the synchronizer and set on the next
+``clk`` edge, and each unit takes its reset from its region's register.
+``test_mode`` bypasses the synchronizers and the distribution registers.
+Each reset is also synchronized into the other clock domain,
 where it acts as a synchronous clear of that domain's end of the register
 handshake only. No flip-flop of one domain is cleared asynchronously by the
 other domain's reset.
 
 The minimum length of each reset, given in the Addax-MEP interface, section
-Resets, covers the reset synchronizer (2 cycles), the other domain's reset
-synchronizer (2 cycles of the slower clock) and one round trip of the
-register handshake (4 synchronizer stages), with margin.
+Resets, covers the reset synchronizer and the distribution register
+(3 cycles), the other domain's reset synchronizer (2 cycles of the slower
+clock) and one round trip of the register handshake (4 synchronizer stages),
+with margin.
 
 Number formats
 --------------
@@ -317,7 +323,8 @@ with a skid buffer so that every ready is registered. The merge decides its
 grant for the next cycle one cycle ahead, so that both readies leave
 registers, and an idle merge parks the grant on the west side, so that an
 upstream beat spends one cycle in each register. The chain and record registers are cleared
-synchronously from a second synchronizer of the core reset, so that a
+synchronously from a second synchronizer, fed by the east edge's
+distribution register, so that a
 neighbour never sees a chain output change between clock edges. The
 handshake, the merge order, the closing of cut records and the latency are
 given in the Addax-MEP interface, Chain.

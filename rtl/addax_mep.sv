@@ -77,17 +77,85 @@ module addax_mep #(
     .rst_out_n (axi_side_rst_n)
   );
 
-  // each reset seen in the other domain, used there as a synchronous clear
+  // one distribution register per floorplan region, all released on the edge
+  // after the synchronizer
+  logic ring_rst_n;
+  logic lanes_low_rst_n;
+  logic lanes_high_rst_n;
+  logic profile_rst_n;
+  logic control_rst_n;
+  logic history_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
+
+  mep_reset_dist u_rst_ring (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_rst_n)
+  );
+
+  mep_reset_dist u_rst_lanes_low (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (lanes_low_rst_n)
+  );
+
+  mep_reset_dist u_rst_lanes_high (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (lanes_high_rst_n)
+  );
+
+  mep_reset_dist u_rst_profile (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (profile_rst_n)
+  );
+
+  mep_reset_dist u_rst_control (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
+  mep_reset_dist u_rst_history (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (history_rst_n)
+  );
+
+  mep_reset_dist u_rst_west (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (west_rst_n)
+  );
+
+  mep_reset_dist u_rst_east (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (east_rst_n)
+  );
+
+  // each reset seen in the other domain, used there as a synchronous clear;
+  // the AXI side sees the core leave reset only once the control band has
   mep_sync u_core_up_sync (
     .clk   (axi_clk),
     .rst_n (axi_side_rst_n),
-    .d     (core_rst_n),
+    .d     (control_rst_n),
     .q     (core_up_axi)
   );
 
   mep_sync u_axi_up_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (control_rst_n),
     .d     (axi_side_rst_n),
     .q     (axi_up_core)
   );
@@ -102,7 +170,7 @@ module addax_mep #(
 
   mep_timebase u_timebase (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_rst_n),
     .pps_in       (tb_pps_in),
     .pps_out      (tb_pps_out),
     .seconds_load (seconds_load),
@@ -135,7 +203,10 @@ module addax_mep #(
     .LANES (LANES)
   ) u_correlator (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_ring_n          (ring_rst_n),
+    .rst_lanes_low_n     (lanes_low_rst_n),
+    .rst_lanes_high_n    (lanes_high_rst_n),
+    .rst_profile_n       (profile_rst_n),
     .scan_en             (scan_en),
     .st_valid            (st_valid),
     .st_i                (st_i),
@@ -186,7 +257,7 @@ module addax_mep #(
 
   mep_pursuit u_pursuit (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (control_rst_n),
     .scan_en        (scan_en),
     .lag_lo         (lag_lo),
     .lag_hi         (lag_hi),
@@ -243,7 +314,7 @@ module addax_mep #(
 
   mep_tracker u_tracker (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (control_rst_n),
     .scan_en       (scan_en),
     .track_gate    (track_gate),
     .pt_valid      (pt_valid),
@@ -288,7 +359,7 @@ module addax_mep #(
 
   mep_history u_history (
     .clk     (clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (history_rst_n),
     .scan_en (scan_en),
     .hw_en   (hw_en),
     .hw_addr (hw_addr),
@@ -310,7 +381,7 @@ module addax_mep #(
 
   mep_record u_record (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (control_rst_n),
     .slot                 (slot),
     .rc_valid             (rc_valid),
     .rc_track             (rc_track),
@@ -336,7 +407,7 @@ module addax_mep #(
 
   mep_chain u_chain (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (east_rst_n),
     .chain_in_active  (chain_in_active),
     .chain_in_valid   (chain_in_valid),
     .chain_in_data    (chain_in_data),
@@ -399,7 +470,7 @@ module addax_mep #(
     .LANES (LANES)
   ) u_regs (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (control_rst_n),
     .axi_up               (axi_up_core),
     .req                  (req),
     .req_write            (req_write),

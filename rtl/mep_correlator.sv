@@ -2,7 +2,10 @@ module mep_correlator #(
   parameter int LANES = 64
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_ring_n,
+  input  logic        rst_lanes_low_n,
+  input  logic        rst_lanes_high_n,
+  input  logic        rst_profile_n,
   input  logic        scan_en,
 
   input  logic        st_valid,
@@ -57,7 +60,7 @@ module mep_correlator #(
 
   mep_capture u_capture (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_ring_n),
     .st_valid         (st_valid),
     .st_i             (st_i),
     .st_q             (st_q),
@@ -108,7 +111,7 @@ module mep_correlator #(
     .LANES (LANES)
   ) u_scheduler (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (rst_ring_n),
     .cap_seg_start          (cap_seg_start),
     .cap_field_start        (cap_field_start),
     .cap_field_odd          (cap_field_odd),
@@ -167,7 +170,7 @@ module mep_correlator #(
     .LANES (LANES)
   ) u_sequencer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_ring_n),
     .segment_valid     (segment_valid),
     .segment_symbol    (segment_symbol),
     .segment_word      (segment_word),
@@ -207,7 +210,7 @@ module mep_correlator #(
 
   mep_ring u_ring (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_ring_n),
     .scan_en            (scan_en),
     .window_en          (window_en),
     .window_word        (window_word),
@@ -240,7 +243,7 @@ module mep_correlator #(
     .LANES (LANES)
   ) u_refgen (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_ring_n),
     .token_valid        (token_valid),
     .token_pass         (token_pass),
     .token_n            (token_n),
@@ -268,7 +271,8 @@ module mep_correlator #(
     .LANES (LANES)
   ) u_lanes (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_low_n  (rst_lanes_low_n),
+    .rst_high_n (rst_lanes_high_n),
     .scan_en    (scan_en),
     .feed_i     (feed_i),
     .feed_q     (feed_q),
@@ -290,7 +294,7 @@ module mep_correlator #(
   // profile
   mep_profile u_profile (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (rst_profile_n),
     .scan_en                (scan_en),
     .take                   (take),
     .hold_i                 (hold_i),

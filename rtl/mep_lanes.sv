@@ -2,7 +2,8 @@ module mep_lanes #(
   parameter int LANES = 64
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_low_n,
+  input  logic        rst_high_n,
   input  logic        scan_en,
 
   input  logic [11:0] feed_i,
@@ -46,18 +47,45 @@ module mep_lanes #(
   logic [MIDS-1:0][11:0]   mid;
   logic [GROUPS-1:0][11:0] leaf;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mid  <= '0;
-      leaf <= '0;
-    end else begin
-      for (int m = 0; m < MIDS; m++) begin
-        mid[m] <= root;
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        leaf[g] <= mid[g / FANOUT];
+  // the lower groups take the reset of the lanes' low half, the rest the high half's
+  localparam int LOW_GROUPS = (GROUPS + 1) / 2;
+  localparam int LOW_MIDS   = (MIDS + 1) / 2;
+
+  logic [GROUPS-1:0] group_rst_n;
+  logic [MIDS-1:0]   mid_rst_n;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_reset
+    assign group_rst_n[g] = g < LOW_GROUPS ? rst_low_n : rst_high_n;
+  end
+
+  for (genvar m = 0; m < MIDS; m++) begin : g_mid
+    assign mid_rst_n[m] = m < LOW_MIDS ? rst_low_n : rst_high_n;
+
+    logic [11:0] word;
+
+    always_ff @(posedge clk or negedge mid_rst_n[m]) begin
+      if (!mid_rst_n[m]) begin
+        word <= '0;
+      end else begin
+        word <= root;
       end
     end
+
+    assign mid[m] = word;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_leaf
+    logic [11:0] word;
+
+    always_ff @(posedge clk or negedge group_rst_n[g]) begin
+      if (!group_rst_n[g]) begin
+        word <= '0;
+      end else begin
+        word <= mid[g / FANOUT];
+      end
+    end
+
+    assign leaf[g] = word;
   end
 
   // samples aligned with the leaf registers
@@ -73,21 +101,27 @@ module mep_lanes #(
 
   // accumulate stage and holding control of each group
   logic [GROUPS-1:0] acc_valid;
-  logic [GROUPS-1:0] acc_last;
   logic [GROUPS-1:0] group_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_valid  <= '0;
-      acc_last   <= '0;
-      group_take <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        acc_valid[g]  <= leaf[g][VALID] & leaf[g][PASS];
-        acc_last[g]   <= leaf[g][LAST];
-        group_take[g] <= acc_valid[g] & acc_last[g];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_accumulate
+    logic valid;
+    logic last;
+    logic group_done;
+
+    always_ff @(posedge clk or negedge group_rst_n[g]) begin
+      if (!group_rst_n[g]) begin
+        valid      <= 1'b0;
+        last       <= 1'b0;
+        group_done <= 1'b0;
+      end else begin
+        valid      <= leaf[g][VALID] & leaf[g][PASS];
+        last       <= leaf[g][LAST];
+        group_done <= valid & last;
       end
     end
+
+    assign acc_valid[g]  = valid;
+    assign group_take[g] = group_done;
   end
 
   assign take = group_take[0];

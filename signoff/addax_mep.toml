@@ -70,8 +70,8 @@ reason = "register reset, asserted asynchronously and released through its own s
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_axi_reset.synced", "u_core_reset.synced"]
-reason = "each domain's reset enters the other domain only through a two-flop synchronizer, where it acts as a synchronous clear"
+from = ["u_axi_reset.synced", "u_rst_control.released"]
+reason = "each domain's reset enters the other domain only through a two-flop synchronizer, where it acts as a synchronous clear, and the core side's comes from the control band's distribution register"
 
 # structure
 [[allow]]

@@ -68,9 +68,9 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 # synthesis of the pair, with the hardened macro as a cell of its slow view
 MEP_VIEWS ?= build/addax_mep/views
 
-# the pair is built on the copies of release 1.1, the ECO's views and stream
-COPY_VIEWS ?= build/addax_mep_eco/views
-COPY_PNR ?= build/addax_mep_eco/pnr
+# the pair is built on the macro's views and stream
+COPY_VIEWS ?= $(MEP_VIEWS)
+COPY_PNR ?= $(MEP_PNR)
 PAIR_SYNTH_DIR := build/addax_pair/synth
 PAIR_SYNTH_SDC := constraints/addax_pair.sdc
 PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(COPY_VIEWS)/addax_mep_slow.lib
@@ -106,6 +106,8 @@ equiv: $(SYNTH_DIR)/rtl.f
 FORCE:
 
 -include flow/flow.mk
+-include flow/reset.mk
+-include flow/spares.mk
 -include flow/eco.mk
 
 # model, testbench and sign-off function checks
@@ -119,7 +121,7 @@ model-test:
 
 SIGNOFF_CORES ?= 8
 
-bench: eco-source
+bench:
 	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_mep
 	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_pair
 
@@ -129,7 +131,7 @@ lanes:
 # both levels side by side, each on its share of the cores
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-function: eco-source
+ci-function:
 	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
 	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
 	wait $$mep; mep=$$?; \
@@ -140,7 +142,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exception
 
 ci-flow: $(MEP_PNR)/5_route.odb
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
-	$(MAKE) eco-models pair-route && \
+	$(MAKE) mep-views pair-route && \
 	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
@@ -148,7 +150,7 @@ ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
-	$(MAKE) eco-models pair-place && \
+	$(MAKE) mep-views pair-place && \
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
@@ -175,9 +177,9 @@ xprop: $(NETSIM_NETLIST)
 	  expect="xprop: PASS" threads=$(THREADS)
 
 # whole sign-off of both levels from a clean checkout, and the project's own checks
-.PHONY: signoff signoff-mep signoff-pair own-checks
+.PHONY: signoff signoff-mep signoff-density signoff-pair own-checks
 
-signoff: signoff-mep signoff-eco signoff-pair own-checks
+signoff: signoff-mep signoff-density signoff-pair own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -185,12 +187,15 @@ SIGNOFF_FLAGS ?=
 signoff-mep: $(SYNTH_DIR)/synth.v views
 	signoff run signoff/addax_mep.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# the kit's density rules on the same stream, open only on the chip's TopMetal2
+signoff-density: $(SYNTH_DIR)/synth.v views
+	signoff run signoff/addax_mep_density.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 # after signoff-mep, whose report the pair's levels and LVS checks read
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# on the layout and views of release 1.1
-own-checks: eco-own-checks lanes pair-flat-timing
+own-checks: check-floorplan check-clock-tree check-reset-tree check-liberty scan-shift xprop lanes pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

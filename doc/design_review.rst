@@ -262,3 +262,86 @@ ECO on its routed layout.
        before to two after a pulse, seconds at the next three pulses), model
        tests, ``make eco-bench-first``
      - passes on release 1.1; fails on release 1.0 as it must
+
+Release 2.0 plan review
+-----------------------
+
+The plan for release 2.0, a new base with the seconds load in the RTL, a
+planned core reset distribution, spare cells and a density-clean stream, was
+reviewed against the landed implementation of release 1.1 before the work
+began, and corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Plan review 12, the 1.1 patch applied to a base that already holds
+       its rule. Every hunk is then applied already, so the patch step, the
+       bench and CI fail. Deleting the patch alone leaves the make variable,
+       the ECO configuration and the pair's views pointing at release 1.1.
+     - high
+     - The patch's five files are merged into the base and the patch is
+       deleted. The bench, CI and ``make signoff`` no longer build or judge
+       the 1.1 ECO, its configuration leaves the head, and the pair reads the
+       base's views. The ECO stage stays generic and takes its patch on the
+       command line. Release 1.1 stays buildable from its commit.
+     - CI on the first 2.0 commit, the whole sign-off on a fresh clone
+     - open
+   * - Plan review 13, spare-cell figures. A group is thirteen cells and
+       41.8 um of row (158 um2), not eleven cells.
+     - low
+     - About 110 groups are about 1,430 cells and 17,400 um2, 0.83% of the
+       cell area.
+     - spare count and area in ``make check-floorplan``
+     - open
+   * - Plan review 14, spare flip-flops in the scan check. The floorplan and
+       scan check counts every flip-flop without a scan input as unscanned,
+       so 110 spare flip-flops fail it.
+     - low
+     - The check reports ``spare_*`` flip-flops by name, apart from the scan
+       flip-flops.
+     - ``make check-floorplan``, and its self-test on a non-spare flip-flop
+       left out of the chains
+     - open
+   * - Plan review 15, chain ports leave reset two edges after the rest. The
+       chain clears its registers from its own resynchronizer, so with a
+       distribution stage its ports leave reset at E6. Using the distribution
+       register as the chain's synchronous clear would let the port
+       registers see an asynchronous edge.
+     - low
+     - The chain keeps its resynchronizer, fed from its edge's distribution
+       register, and the interface manual states the release edge by edge.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_min``, with
+       the first accepting cycle of each port
+     - open
+   * - Plan review 16, reset tree planned before its sinks are placed. The
+       floorplan stage runs before any cell has a place, and timing repair
+       buffers any net again, which is how release 1.1 came to 22 repair
+       buffers in series on the core reset.
+     - low
+     - The tree is built after the first global placement, beside scan
+       stitching, and its registers and buffers are fixed.
+     - ``make check-reset-tree`` (at most six buffers in series from each
+       distribution register, recovery and removal slack at slow and fast)
+     - open
+   * - Plan review 17, the density configuration can't pass TopMetal2. The
+       kit's global TopMetal2 minimum (TM2.c, 25%) belongs to the chip,
+       whose grid fills that layer, and the kit has no waivers.
+     - low
+     - TM2.c stands in the pending list of the density configuration, which
+       is open on it alone. The macro's own configuration is the one signed
+       off.
+     - ``signoff run signoff/addax_mep_density.toml``
+     - open
+   * - Plan review 18, an ECO refill turns decaps back into plain fill. The
+       ECO stage removed fillers and refilled with plain fill masters only,
+       so a later ECO would give back the Activ that the decaps supplied.
+     - low
+     - The ECO stage refills with the base's fill masters, decaps included.
+     - the density configuration's run on the next ECO's stream
+     - open

@@ -1,8 +1,9 @@
-# Release 1.1: a functional ECO on the routed database of release 1.0.
-# The RTL, model and bench changes are one patch, applied to a copy, so that
-# the stages above still build release 1.0 unchanged.
+# A functional ECO on the routed database of the base. The RTL, model and
+# bench changes are one patch, applied to a copy, so that the stages above
+# still build the base unchanged:
+#   make eco-route ECO_PATCH=eco/NAME.patch ECO_REGISTERS="u_unit.register ..."
 ECO := build/addax_mep_eco
-ECO_PATCH := eco/seconds_load.patch
+ECO_PATCH ?=
 ECO_SRC := $(ECO)/src
 ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*/*)
 ECO_SYNTH_DIR := $(ECO)/synth
@@ -10,13 +11,19 @@ ECO_PNR := $(ECO)/pnr
 ECO_VIEWS := $(ECO)/views
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(MACRO_RTL))
 
-# registers whose next state the patch changes; the equivalence checks of
-# the result against the patched RTL prove that the list is whole
-ECO_REGISTERS := u_timebase.load_pending
+# registers whose next state the patch changes; the equivalence check of
+# the result against the patched RTL proves that the list is whole
+ECO_REGISTERS ?=
 
 ECO_ENV = $(MEP_ENV) RESULTS_DIR=$(ECO_PNR) START=$(MEP_PNR)/5_route.odb EDITS=$(ECO_PNR)/edits.tcl
 
 .PHONY: eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv
+
+ifeq ($(ECO_PATCH),)
+eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv eco-check-floorplan eco-own-checks eco-bench-first:
+	@echo '$@: no ECO_PATCH given; an ECO names its patch and its registers on the command line' >&2
+	@exit 1
+else
 
 # the patched copy of the sources
 $(eval $(call inputs,$(ECO)/inputs/source,$(ECO_PATCH) $(ECO_COPIED)))
@@ -99,10 +106,10 @@ eco-equiv: $(ECO_PNR)/5_route.odb
 	  $(if $(LANES),parameters=LANES=$(LANES))
 
 # the project's own checks on the ECO's layout and views; the scan chains are
-# those of release 1.0, whose placement stage stitched them
+# those of the base, whose placement stage stitched them
 ECO_OWN_MAKE = $(ECO_MAKE) NETSIM_DIR=$(ECO)/netsim SCAN_RECORD=$(MEP_PNR)/logs/3_place.log
 
-.PHONY: eco-check-floorplan eco-own-checks signoff-eco ci-eco
+.PHONY: eco-check-floorplan eco-own-checks
 
 eco-check-floorplan: $(ECO_PNR)/5_route.odb
 	$(MEP_ENV) DEF_FILE=$(ECO_PNR)/5_route.def $(OPENROAD) tests/check_floorplan.tcl
@@ -110,34 +117,22 @@ eco-check-floorplan: $(ECO_PNR)/5_route.odb
 eco-own-checks: eco-views eco-check-floorplan
 	$(ECO_OWN_MAKE) check-clock-tree check-liberty scan-shift xprop
 
-signoff-eco: $(ECO_SYNTH_DIR)/synth.v eco-views
-	signoff run signoff/addax_mep_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# the hand-off set of release 1.1, with the ECO's sign-off verdict
-handoff: eco-views
-	$(ECO_MAKE) MEP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/addax_mep_eco/report.json handoff-views
-
-# continuous integration: the patch, the ECO through detailed routing, its
-# equivalence with the patched RTL beside the function checks of its
-# configuration
-ci-eco: eco-route
-	$(MAKE) --no-print-directory eco-equiv > $(ECO)/ci_equiv.log 2>&1 & equiv=$$!; \
-	signoff run signoff/addax_mep_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_eco; function=$$?; \
-	wait $$equiv; equiv=$$?; tail -3 $(ECO)/ci_equiv.log; \
-	test $$equiv -eq 0 -a $$function -eq 0
-
-# the patch's bench against the RTL of release 1.0: its pps run must fail on
-# the seconds sweep, with the pulse at the edge of the second write's flag
+# the patch's bench against the base's RTL: the named run must fail with
+# the named message, which shows that the bench sees the change
 ECO_FIRST := $(ECO)/bench_first
+ECO_FIRST_TEST ?=
+ECO_FIRST_FAIL ?=
 
 .PHONY: eco-bench-first
 eco-bench-first: $(ECO_SRC)/applied
+	test -n '$(ECO_FIRST_TEST)' -a -n '$(ECO_FIRST_FAIL)'
 	rm -rf $(ECO_FIRST)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module addax_mep_tb -I$(ECO_SRC)/tb --Mdir $(ECO_FIRST) $(KIT_MODELS) $(MACRO_RTL) \
 	  $(ECO_SRC)/tb/addax_mep_tb.sv > $(ECO_FIRST).log 2>&1 || { tail -20 $(ECO_FIRST).log; exit 1; }
-	$(ECO_FIRST)/Vaddax_mep_tb +test=pps +period_ns=8 > $(ECO_FIRST)/pps.log 2>&1; \
-	  grep 'seconds sweep\|BENCH' $(ECO_FIRST)/pps.log; \
-	  ! tail -1 $(ECO_FIRST)/pps.log | grep -qx 'BENCH PASS' && \
-	  grep -q '^BENCH FAIL tb: seconds sweep, pulse at w + 1: ' $(ECO_FIRST)/pps.log
-	@echo 'eco-bench-first: the pps run fails on the RTL of release 1.0, at the pulse on the pending flag'
+	$(ECO_FIRST)/Vaddax_mep_tb +test=$(ECO_FIRST_TEST) +period_ns=8 > $(ECO_FIRST)/run.log 2>&1; \
+	  grep 'BENCH' $(ECO_FIRST)/run.log; \
+	  ! tail -1 $(ECO_FIRST)/run.log | grep -qx 'BENCH PASS' && \
+	  grep -qF 'BENCH FAIL tb: $(ECO_FIRST_FAIL)' $(ECO_FIRST)/run.log
+	@echo 'eco-bench-first: the $(ECO_FIRST_TEST) run fails on the base RTL as it must'
+endif

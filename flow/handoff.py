@@ -49,6 +49,33 @@ for entry in files:
         sys.exit(f"handoff: {entry['name']} is empty")
 files.sort(key=lambda entry: entry["name"])
 
+# the spare cells that a metal-only change can use, counted from their list
+spares = None
+if "spares" in settings:
+    name = settings["spares"]
+    if name not in [entry["name"] for entry in files]:
+        sys.exit(f"handoff: the spare list {name} is not among the files")
+    groups = set()
+    cells = 0
+    with open(os.path.join(out, name)) as spare_list:
+        lines = [line.rstrip("\n") for line in spare_list if not line.startswith("#")]
+    if not lines or lines[0] != "group,instance,master,x_um,y_um,orientation":
+        sys.exit(f"handoff: {name} does not start with the spare list's columns")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split(",")
+        try:
+            group, instance, master, x, y, orientation = fields
+            float(x), float(y)
+        except ValueError:
+            sys.exit(f"handoff: {name} line {number} is not a spare cell: {line}")
+        if not instance.startswith(group + "_"):
+            sys.exit(f"handoff: {name} line {number} puts {instance} in {group}")
+        groups.add(group)
+        cells += 1
+    if not cells:
+        sys.exit(f"handoff: {name} lists no spare cells")
+    spares = {"list": name, "groups": len(groups), "cells": cells}
+
 # the commit, and every path that differs from it
 commit = git("rev-parse", "HEAD").strip()
 changes = [line[3:] for line in git("status", "--porcelain").splitlines()]
@@ -84,6 +111,8 @@ manifest = {
     "signoff": {"report": report_path, "verdict": verdict, "reason": reason, "sources": checked},
     "files": files,
 }
+if spares:
+    manifest["spares"] = spares
 with open(os.path.join(out, "manifest.json"), "w") as output:
     json.dump(manifest, output, indent=2)
     output.write("\n")
@@ -95,8 +124,10 @@ lines = [
     f"commit    {commit} ({state})",
     f"sign-off  {verdict if verdict else 'no verdict for these files'}",
     f"          {reason}",
-    "",
 ]
+if spares:
+    lines.append(f"spares    {spares['groups']} groups, {spares['cells']} cells, in {spares['list']}")
+lines.append("")
 width = max(len(entry["name"]) for entry in files)
 lines.append(f"{'file':<{width}}  {'bytes':>12}  sha256")
 for entry in files:

@@ -45,6 +45,9 @@ lassign $keepout_box kx0 ky0 kx1 ky1
 set keepout_core [expr {max(0.0, [um [expr {min($kx1, [$core xMax]) - max($kx0, [$core xMin])}]]) \
   * max(0.0, [um [expr {min($ky1, [$core yMax]) - max($ky0, [$core yMin])}]])}]
 set cell_area 0.0
+set cell_count 0
+set spare_area 0.0
+set spare_count 0
 set macro_area 0.0
 set macros {}
 set unplaced 0
@@ -57,13 +60,20 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  } elseif {[regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
 verdict [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 set free [expr {[um [$core dx]] * [um [$core dy]] - $keepout_core}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free}]
+set spare_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $free}]
 
 # keep-out
 set intruders {}
@@ -189,9 +199,11 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[dict size $supply_in_keepout] + [dict size $signal_in_keepout] == 0}] keepout_metal \
   "supply shapes on {[dict keys $supply_in_keepout]}, signal shapes on {[dict keys $signal_in_keepout]}"
 
-# utilization is judged before the clock tree and the repairs add to it
-set utilization_note [format {%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %s%% within 2 points} \
-  $utilization $cell_area $macro_area $free $::env(CORE_UTILIZATION)]
+# Utilization is judged on the function's cells, before the clock tree and
+# the repairs add to them. The spare cells are reported beside it.
+set utilization_note [format {%.2f%% without spares, %.2f%% with them (%d cells %.0f um2, %d spare cells %.0f um2,\
+  macros %.0f um2, core less keep-out %.0f um2), target %s%% within 2 points} $utilization $spare_utilization \
+  $cell_count $cell_area $spare_count $spare_area $macro_area $free $::env(CORE_UTILIZATION)]
 if {$routed_segments == 0} {
   verdict [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 2.0}] utilization $utilization_note
 } else {
@@ -367,6 +379,77 @@ proc clock_domain {net} {
   return ""
 }
 
+# Spare groups: every cell of a group is fixed, abuts the one before it in
+# one row, has each input on a tie net of its own group and drives nothing.
+set spare_masters {
+  tie_high sg13g2_tiehi nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 a21oi sg13g2_a21oi_1
+  flop sg13g2_dfrbpq_1 tie_low_0 sg13g2_tielo nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 buf sg13g2_buf_4 tie_low_1 sg13g2_tielo
+  mux2 sg13g2_mux2_1 o21ai sg13g2_o21ai_1
+}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_(.+)$} [$inst getName] -> prefix suffix]} {
+    dict set spare_groups $prefix $suffix $inst
+  }
+}
+set broken {}
+set spare_flops {}
+dict for {prefix cells} $spare_groups {
+  set faults {}
+  set previous ""
+  foreach {suffix master} $spare_masters {
+    if {![dict exists $cells $suffix]} {
+      lappend faults "no $suffix"
+      continue
+    }
+    set inst [dict get $cells $suffix]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$suffix is [[$inst getMaster] getName]"
+    }
+    if {![$inst isFixed]} {
+      lappend faults "$suffix is [$inst getPlacementStatus]"
+    }
+    if {$previous ne ""} {
+      set before [$previous getBBox]
+      set box [$inst getBBox]
+      if {[$box xMin] != [$before xMax] || [$box yMin] != [$before yMin]} {
+        lappend faults "$suffix moved"
+      }
+    }
+    set previous $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[regexp {^sg13g2_tie} $master]} {
+          if {$net eq "NULL" || [llength [$net getITerms]] > 9} {
+            lappend faults "$suffix/[[$iterm getMTerm] getName] has no net or over 8 loads"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$suffix/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+        continue
+      }
+      set source [driver $net]
+      if {$source eq "" || [string match *dbBTerm $source]
+          || ![regexp "^${prefix}_tie_" [[$source getInst] getName]]} {
+        lappend faults "$suffix/[[$iterm getMTerm] getName] not on a tie of its group"
+      }
+    }
+  }
+  if {[dict size $cells] != [llength $spare_masters] / 2} {
+    lappend faults "[dict size $cells] cells"
+  }
+  if {[llength $faults]} {
+    lappend broken "$prefix: [join $faults {, }]"
+  } else {
+    lappend spare_flops [[dict get $cells flop] getName]
+  }
+}
+verdict [expr {[dict size $spare_groups] > 0 && [llength $broken] == 0}] spare_groups \
+  "[dict size $spare_groups] groups, $spare_count cells, [format %.0f $spare_area] um2, [llength $broken] broken [lrange $broken 0 3]"
+
 set chains $::env(SCAN_CHAINS)
 set lengths {}
 set problems {}
@@ -427,6 +510,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 set scan_flops 0
+set unstitched {}
 set plain {}
 set gates {}
 set scan_enable [$block findBTerm scan_en]
@@ -434,7 +518,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL"} {
     incr scan_flops
-  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|dfbbp)} [$master getName]]} {
+    if {![dict exists $stitched $inst]} {
+      lappend unstitched [$inst getName]
+    }
+  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|dfbbp)} [$master getName]] && [$inst getName] ni $spare_flops} {
     lappend plain [$inst getName]
   } elseif {[string match *lgcp_* [$master getName]]} {
     set net [[$inst findITerm SCE] getNet]
@@ -455,7 +542,9 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {[llength $lengths] == $chains && $shortest > 0 && 100 * ($longest - $shortest) <= $longest}] scan_balance \
   "$chains chains of $lengths flip-flops"
 verdict [expr {[dict size $stitched] == $scan_flops && [llength $plain] == 0}] scan_coverage \
-  "[dict size $stitched] of $scan_flops scan flip-flops in chains, [llength $plain] flip-flops without scan [lrange $plain 0 4]"
+  "[dict size $stitched] of $scan_flops scan flip-flops in chains, [llength $unstitched] outside [lrange $unstitched 0 4],\
+  [llength $plain] flip-flops without scan [lrange $plain 0 4], [llength $spare_flops] spare flip-flops apart"
+puts "NOTE spare flip-flops, in no chain: [lsort -dictionary $spare_flops]"
 verdict [expr {[llength $problems] == 0}] scan_chains \
   "[llength $problems] faults [lrange $problems 0 5], inverters by chain {$inversions}"
 verdict [expr {[llength $gates] == 0}] scan_clock_gates "[llength $gates] clock gates whose SCE is not scan_en [lrange $gates 0 4]"

@@ -1,9 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 load_stage 2_pdn
 
-# a first placement by wire length orders the scan chains
+# spare cells take their fixed places before any other cell
+source $flow_dir/spares.tcl
+
+# a first placement by wire length orders the scan chains and the reset tree
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/reset_tree.tcl
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 source $flow_dir/pins.tcl

@@ -128,6 +128,27 @@ bench:
 lanes:
 	tb/lanes/run.sh
 
+# the reset runs with a checker bound inside the macro, which the sign-off
+# bench may not reach: release edges E2, E3 and E5 and the first stream word
+PROBE := build/addax_mep/reset_probe
+PROBE_RUNS := reset_core reset_axi reset_min
+
+.PHONY: reset-probe
+reset-probe:
+	rm -rf $(PROBE)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module addax_mep_tb -Itb --Mdir $(PROBE) $(KIT_MODELS) $(MACRO_RTL) tb/addax_mep_tb.sv \
+	  tb/mep_release_probe.sv > $(PROBE).log 2>&1 || { tail -20 $(PROBE).log; exit 1; }
+	@for run in $(PROBE_RUNS); do \
+	  plusargs="+test=$$run"; test $$run = reset_min && plusargs="$$plusargs +verilator+rand+reset+2 +verilator+seed+11"; \
+	  $(PROBE)/Vaddax_mep_tb $$plusargs +period_ns=8 > $(PROBE)/$$run.log 2>&1; \
+	  grep '^release probe:' $(PROBE)/$$run.log; \
+	  grep -qx 'BENCH PASS' $(PROBE)/$$run.log && ! grep -q 'BENCH FAIL' $(PROBE)/$$run.log && \
+	  grep -q '^release probe: [1-9][0-9]* releases checked, [0-9]* with a word at E4, 0 errors' $(PROBE)/$$run.log \
+	  || { echo "reset-probe: $$run failed"; grep 'BENCH FAIL' $(PROBE)/$$run.log | head -5; exit 1; }; \
+	done
+	@echo 'reset-probe: PASS'
+
 # both levels side by side, each on its share of the cores
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -154,7 +175,7 @@ ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-floorplan-selftest
 
 # scan shift and four-state simulations of the routed netlist
 NETSIM_DIR ?= build/addax_mep/netsim
@@ -195,7 +216,7 @@ signoff-density: $(SYNTH_DIR)/synth.v views
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: check-floorplan check-clock-tree check-reset-tree check-liberty scan-shift xprop lanes pair-flat-timing
+own-checks: check-floorplan check-clock-tree check-reset-tree check-liberty scan-shift xprop reset-probe lanes pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

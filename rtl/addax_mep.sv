@@ -144,6 +144,12 @@ module addax_mep #(
     .rst_out_n (east_rst_n)
   );
 
+  // every region leaves reset on the same edge
+  region_resets_together: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    ring_rst_n == lanes_low_rst_n && ring_rst_n == lanes_high_rst_n && ring_rst_n == profile_rst_n &&
+    ring_rst_n == control_rst_n && ring_rst_n == history_rst_n && ring_rst_n == west_rst_n &&
+    ring_rst_n == east_rst_n);
+
   // each reset seen in the other domain, used there as a synchronous clear;
   // the AXI side sees the core leave reset only once the control band has
   mep_sync u_core_up_sync (

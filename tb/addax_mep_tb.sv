@@ -342,6 +342,173 @@ module addax_mep_tb;
     end
   end
 
+  // release order after a core reset
+  // Edges count from the first clk edge after rst_n rises (E1). The chain ports leave
+  // reset exactly at E6. The register slave raises no ready before the second axi_clk
+  // edge after E3, and a request already waiting is accepted by the fourth edge, after
+  // the two stages that carry the core's release into axi_clk and the registered ready.
+  // After axi_rst_n the same count starts two edges later, behind its own synchronizer.
+  localparam int CHAIN_RELEASE_EDGE = 6;
+  localparam int AXI_CUT_EDGES = 2;
+  localparam int AXI_READY_EARLIEST = 2;
+  localparam int AXI_ACCEPT_BY_CORE = 4;
+  localparam int AXI_ACCEPT_BY_REGISTER = 6;
+
+  int      release_edge = 0;
+  int      held_edges = 0;
+  bit      release_checked = 1'b0;
+  realtime core_rise_time = 0.0;
+  int      releases_checked = 0;
+  int      chain_first = 0;
+  int      chain_first_min = 1000;
+  int      chain_first_max = 0;
+  int      pps_in_reset = 0;
+  longint  axi_edges = 0;
+  longint  axi_fall_edge = 0;
+  longint  axi_e3_edge = -1000;
+  longint  axi_rise_edge = -1000;
+  bit      core_down = 1'b1;
+  bit      accept_watch = 1'b0;
+  bit      request_before = 1'b0;
+  bit      request_early = 1'b0;
+  int      accept_core_count = 0;
+  int      accept_core_min = 1000;
+  int      accept_core_max = 0;
+  realtime accept_core_ns_min = 1.0e9;
+  realtime accept_core_ns_max = 0.0;
+  int      accept_register_count = 0;
+  int      accept_register_min = 1000;
+  int      accept_register_max = 0;
+
+  always begin
+    @(posedge clk);
+    if (!rst_n) begin
+      held_edges++;
+      release_edge = 0;
+    end else if (release_edge < 1000) begin
+      release_edge++;
+      if (release_edge == 1) begin
+        release_checked = held_edges >= 3;
+        held_edges = 0;
+        chain_first = 0;
+      end
+      if (release_edge == 3) begin
+        axi_e3_edge = axi_edges;
+        if (release_checked) begin
+          accept_watch = 1'b1;
+          request_before = 1'b0;
+          request_early = 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  // chain ports
+  always begin
+    @(negedge clk);
+    if (!rst_n && tb_pps_in)
+      pps_in_reset++;
+    if (release_checked && release_edge >= 1 && release_edge <= 12) begin
+      if (chain_first == 0 && chain_in_ready === 1'b1 && chain_out_active === 1'b1) begin
+        chain_first = release_edge;
+        chain_first_min = (release_edge < chain_first_min) ? release_edge : chain_first_min;
+        chain_first_max = (release_edge > chain_first_max) ? release_edge : chain_first_max;
+      end
+      if (release_edge <= CHAIN_RELEASE_EDGE && chain_out_valid !== 1'b0)
+        fail($sformatf("chain_out_valid %b at E%0d after the core reset", chain_out_valid, release_edge));
+      if (release_edge < CHAIN_RELEASE_EDGE && (chain_in_ready !== 1'b0 || chain_out_active !== 1'b0))
+        fail($sformatf("chain_in_ready %b chain_out_active %b at E%0d after the core reset, expected low until E%0d",
+                       chain_in_ready, chain_out_active, release_edge, CHAIN_RELEASE_EDGE));
+      if (release_edge == CHAIN_RELEASE_EDGE) begin
+        if (chain_in_ready !== 1'b1 || chain_out_active !== 1'b1)
+          fail($sformatf("chain_in_ready %b chain_out_active %b at E%0d after the core reset, expected high",
+                         chain_in_ready, chain_out_active, release_edge));
+        releases_checked++;
+      end
+    end
+  end
+
+  // register slave
+  always @(negedge rst_n) begin
+    axi_fall_edge = axi_edges;
+    core_down = 1'b1;
+  end
+
+  always @(posedge axi_rst_n) begin
+    axi_rise_edge = axi_edges;
+    accept_watch = 1'b1;
+    request_before = 1'b0;
+    request_early = 1'b0;
+  end
+
+  always begin
+    @(posedge axi_clk);
+    axi_edges++;
+  end
+
+  always begin
+    bit     request;
+    bit     accepted;
+    longint bound;
+    longint next_edge;
+    @(negedge axi_clk);
+    next_edge = axi_edges + 1;
+    request = (s_axi_awvalid && s_axi_wvalid) || s_axi_arvalid;
+    accepted = (s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready);
+    if (core_down && rst_n && release_edge >= 3 && axi_edges - axi_e3_edge >= AXI_READY_EARLIEST)
+      core_down = 1'b0;
+    if (core_down && axi_rst_n && axi_edges - axi_fall_edge >= AXI_CUT_EDGES
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("AXI ready high before edge %0d, %0d axi_clk edges after rst_n fell and %0s",
+                     next_edge, axi_edges - axi_fall_edge,
+                     rst_n ? $sformatf("%0d after E3", axi_edges - axi_e3_edge) : "the core still in reset"));
+    if (accept_watch && axi_rst_n) begin
+      bound = axi_e3_edge + AXI_ACCEPT_BY_CORE;
+      if (axi_rise_edge + AXI_ACCEPT_BY_REGISTER > bound)
+        bound = axi_rise_edge + AXI_ACCEPT_BY_REGISTER;
+      if (request && next_edge <= bound - 2)
+        request_early = 1'b1;
+      if (accepted) begin
+        if (request_early) begin
+          if (axi_e3_edge + AXI_ACCEPT_BY_CORE >= axi_rise_edge + AXI_ACCEPT_BY_REGISTER) begin
+            accept_core_count++;
+            accept_core_min = (next_edge - axi_e3_edge < accept_core_min) ? int'(next_edge - axi_e3_edge) : accept_core_min;
+            accept_core_max = (next_edge - axi_e3_edge > accept_core_max) ? int'(next_edge - axi_e3_edge) : accept_core_max;
+            accept_core_ns_min = ($realtime + axi_period_ns / 2.0 - core_rise_time < accept_core_ns_min)
+                               ? $realtime + axi_period_ns / 2.0 - core_rise_time : accept_core_ns_min;
+            accept_core_ns_max = ($realtime + axi_period_ns / 2.0 - core_rise_time > accept_core_ns_max)
+                               ? $realtime + axi_period_ns / 2.0 - core_rise_time : accept_core_ns_max;
+          end else begin
+            accept_register_count++;
+            accept_register_min = (next_edge - axi_rise_edge < accept_register_min) ? int'(next_edge - axi_rise_edge) : accept_register_min;
+            accept_register_max = (next_edge - axi_rise_edge > accept_register_max) ? int'(next_edge - axi_rise_edge) : accept_register_max;
+          end
+        end
+        accept_watch = 1'b0;
+      end else if (request && request_before && next_edge >= bound) begin
+        fail($sformatf("AXI request not accepted at edge %0d, %0d axi_clk edges after E3 and %0d after axi_rst_n rose",
+                       next_edge, next_edge - axi_e3_edge, next_edge - axi_rise_edge));
+        accept_watch = 1'b0;
+      end
+      request_before = request;
+    end
+  end
+
+  task automatic report_release();
+    $display("release: %0d core releases with chain_in_ready and chain_out_active first high at E%0d to E%0d",
+             releases_checked, chain_first_min, chain_first_max);
+    if (accept_core_count > 0)
+      $display("release: %0d first AXI accepts behind a core reset at axi_clk edge %0d to %0d after E3, %0.1f to %0.1f ns after rst_n rose",
+               accept_core_count, accept_core_min, accept_core_max, accept_core_ns_min, accept_core_ns_max);
+    if (accept_register_count > 0)
+      $display("release: %0d first AXI accepts behind a register reset at axi_clk edge %0d to %0d after axi_rst_n rose",
+               accept_register_count, accept_register_min, accept_register_max);
+    $display("release: %0d pulses sent during a core reset", pps_in_reset);
+  endtask
+
   // a record that must never be forwarded whole
   always begin
     @(posedge clk);
@@ -1461,6 +1628,9 @@ module addax_mep_tb;
     // both resets from the power-up state, at the minimum length
     bring_up(RESET_MIN_NS);
     check_rw_registers("after the first reset");
+
+    // pulses at a period prime to the sweep, so that some fall inside every kind of reset
+    u_pps.start(29, 7);
     u_stream.set_rate(1, 2);
     fork
       u_stream.play_random(30000);
@@ -1559,10 +1729,14 @@ module addax_mep_tb;
     $display("reset_min: %0d resets inside transfers, %0d SLVERR answers, %0d transfers abandoned",
              count, u_axi.slave_errors, u_axi.aborted);
     u_stream.stop();
+    u_pps.halt();
+    if (pps_in_reset == 0)
+      fail("no pulse was sent during a core reset");
   endtask
 
   task automatic finish_bench();
     int total;
+    report_release();
     total = errors + u_axi.errors + u_sink.errors + u_source.errors + u_pps.errors
           + u_local.errors + u_upstream.errors;
     $display("errors: tb %0d, axi %0d, sink %0d, source %0d, pps %0d, records %0d, upstream %0d",

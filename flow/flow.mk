@@ -67,7 +67,7 @@ $(eval $(call inputs,$(MEP_PNR)/inputs/2_pdn,$(MEP_PNR)/1_floorplan.odb $(MEP_SE
 $(MEP_PNR)/2_pdn.odb: $(MEP_PNR)/inputs/2_pdn
 	$(call mep_stage,2_pdn,pdn)
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/3_place,$(MEP_PNR)/2_pdn.odb $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,place.tcl scan_stitch.tcl pins.tcl)))
+$(eval $(call inputs,$(MEP_PNR)/inputs/3_place,$(MEP_PNR)/2_pdn.odb $(MEP_SETUP) $(addprefix $(MEP_FLOW)/,place.tcl spares.tcl scan_stitch.tcl reset_tree.tcl pins.tcl)))
 $(MEP_PNR)/3_place.odb: $(MEP_PNR)/inputs/3_place
 	$(call mep_stage,3_place,place)
 
@@ -148,10 +148,9 @@ check-liberty: mep-views $(MEP_SPEFS)
 	    -threads $(THREADS) -log $(MEP_CHECKS)/liberty_$$corner.log tests/check_liberty.tcl || status=1; \
 	done; exit $$status
 
-# the pair: two hardened copies abutted west to east, by default the copies
-# of release 1.1 that the ECO makes
-COPY_VIEWS ?= build/addax_mep_eco/views
-COPY_PNR ?= build/addax_mep_eco/pnr
+# the pair: two hardened copies abutted west to east
+COPY_VIEWS ?= $(MEP_VIEWS)
+COPY_PNR ?= $(MEP_PNR)
 
 PAIR_NETLIST ?= build/addax_pair/synth/synth.v
 PAIR_SDC ?= constraints/addax_pair.sdc
@@ -264,18 +263,17 @@ pair-antenna-selftest: $(PAIR_PNR)/final.gds
 	  test $$status -ne 0 && grep -q '^antenna: [0-9]* rules read, [1-9][0-9]* markers' $(PAIR_ANTENNA)/selftest/verdict.txt
 	@echo "pair-antenna-selftest: the deck ran and found markers on the stream without diodes, as it must"
 
-# the kit's density rules on the macro's stream with its fill
-MEP_DENSITY := build/addax_mep/density
-
-.PHONY: density
-density: $(MEP_PNR)/final.gds
-	tests/density/density.sh gds=$(MEP_PNR)/final.gds top=addax_mep out=$(MEP_DENSITY) threads=$(THREADS)
+# layer coverage of the macro's stream by window, for diagnosis only: the
+# kit's density rules are judged by the density sign-off configuration
+.PHONY: density-map
+density-map: $(MEP_PNR)/final.gds
+	$(PYTHON_EXE) $(MEP_FLOW)/density_map.py gds=$(MEP_PNR)/final.gds top=addax_mep
 
 # pin list of the routed macro, with its budgets in the func mode
 HANDOFF := build/handoff
 MEP_PINLIST := $(HANDOFF)/addax_mep_pins.csv
 
-.PHONY: pinlist pinlist-selftest handoff-views
+.PHONY: pinlist pinlist-selftest handoff
 PINLIST_RUN = $(MEP_ENV) CORNERS=slow PINLIST=$(MEP_PINLIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/pinlist.tcl
 
 pinlist: $(MEP_PNR)/5_route.odb
@@ -305,10 +303,12 @@ HANDOFF_FILES := $(MEP_PNR)/final.gds:addax_mep.gds $(MEP_VIEWS)/addax_mep.lef $
   $(foreach corner,$(MEP_CORNERS),$(addprefix $(MEP_VIEWS)/addax_mep_$(corner),.lib .clocks .spef)) \
   $(MEP_VIEWS)/addax_mep_func.sdc $(MEP_VIEWS)/addax_mep_shift.sdc
 
-handoff-views: views gds
+handoff: views gds
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	$(PINLIST_RUN)
+	$(SPARELIST_RUN)
 	$(PYTHON_EXE) flow/handoff.py design=addax_mep out=$(HANDOFF) report=$(MEP_SIGNOFF_REPORT) \
-	  files="$(HANDOFF_FILES)" made=$(notdir $(MEP_PINLIST)):$(MEP_PNR)/5_route.odb \
+	  files="$(HANDOFF_FILES)" spares=$(notdir $(MEP_SPARELIST)) \
+	  made="$(notdir $(MEP_PINLIST)):$(MEP_PNR)/5_route.odb $(notdir $(MEP_SPARELIST)):$(MEP_PNR)/5_route.odb" \
 	  sources="$(MEP_PNR)/final.gds $(MEP_PNR)/final.def $(MEP_NETLIST)"

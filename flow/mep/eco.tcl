@@ -94,7 +94,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
 global_connect
 
 # routing: the nets whose pins changed lose their wires and are routed again

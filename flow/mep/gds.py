@@ -52,8 +52,8 @@ if empty:
 # overall. Via landings in the lane band break Metal2 into small pieces, so
 # the tiles keep the kit's least gap of 0.42 um, and bars of the smallest
 # tile's width follow the large squares into the narrow gaps. Fill stays 1 um
-# inside the outline so that abutted copies keep their spacing, and off Metal1
-# to Metal4 in the keep-out and over the banks.
+# inside the outline so that abutted copies keep their spacing, off every layer
+# in the keep-out, and off Metal1 to Metal4 over the banks.
 um = lambda value: int(round(value / layout.dbu))
 die = top.bbox()
 outline = db.Region(die.enlarged(-um(1.0), -um(1.0)))
@@ -63,6 +63,42 @@ bank_area = db.Region()
 for instance in top.each_inst():
     if instance.cell_index in bank_cells:
         bank_area.insert(instance.bbox())
+
+# Activ and GatPoly fill outside every cell and macro, where the macro halos
+# and the core margin leave room. Each unit holds an Activ square and a
+# GatPoly bar above it, apart, as the kit's own fill keeps them. Units keep
+# 1.5 um from every instance, the widest of the kit's fill spacings to device
+# layers (AFil.i), so no device fill lies over a cell.
+occupied = corner.dup()
+for instance in top.each_inst():
+    occupied.insert(instance.bbox())
+clearance = um(1.5)
+device_free = outline - occupied.sized(clearance)
+
+unit = layout.create_cell("fill_device")
+activ_fill = layout.layer(1, 22)
+poly_fill = layout.layer(5, 22)
+unit.shapes(activ_fill).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+unit.shapes(poly_fill).insert(db.Box(um(0.5), um(5.0), um(4.5), um(5.8)))
+holder = layout.create_cell("fill_device_holder")
+holder.fill_region(device_free, unit.cell_index(), db.Box(0, 0, um(5.0), um(6.0)), db.Vector(um(5.0), 0),
+                   db.Vector(0, um(6.0)), None, None, db.Vector(), None)
+device_fill = {}
+for name, layer, space in (("Activ", activ_fill, 1.0), ("GatPoly", poly_fill, 0.8)):
+    placed = db.Region()
+    placed.insert(holder.begin_shapes_rec(layer))
+    placed -= placed.interacting(placed.space_check(um(space)).polygons(1))
+    device_fill[name] = (layer, placed)
+layout.delete_cell(holder.cell_index())
+layout.delete_cell(unit.cell_index())
+
+for name, (layer, placed) in device_fill.items():
+    near = placed.sized(clearance - 1) & occupied
+    if not near.is_empty():
+        sys.exit(f"gds: {name} fill closer than 1.5 um to a cell or in the keep-out at {near.bbox()}")
+    top.shapes(layer).insert(placed)
+    print(f"gds: {name} fill of {placed.count()} shapes, {placed.area() * layout.dbu ** 2:.0f} um2, "
+          f"{100.0 * placed.area() / die.area():.2f}% of the die")
 
 # layer: number, tiles (um), gap between tiles and to metal, kept off the banks
 tiles = [(2.42, 2.42), (1.0, 2.42), (2.42, 1.0), (1.0, 1.0)]
@@ -82,9 +118,9 @@ for name, (number, sizes, gap, lower) in metals.items():
         if lower:
             found.unselect_cells(bank_cells)
         shapes.insert(found)
-    free = outline - shapes.sized(um(gap))
+    free = outline - shapes.sized(um(gap)) - corner.sized(um(gap))
     if lower:
-        free -= corner.sized(um(gap)) + bank_area.sized(um(gap))
+        free -= bank_area.sized(um(gap))
 
     fill = db.Region()
     for width, height in sizes:

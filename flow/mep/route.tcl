@@ -19,7 +19,7 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/reports/5_congestion.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
 global_connect
 detailed_route -output_drc $results/reports/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)

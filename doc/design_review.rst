@@ -296,7 +296,9 @@ began, and corrected.
        41.8 um of row (158 um2), not eleven cells.
      - low
      - About 110 groups are about 1,430 cells and 17,400 um2, 0.83% of the
-       cell area.
+       cell area. Liberty's fan-out limit of 8 then needs a second tie-low
+       cell, since 23 inputs on two tie cells give nets of 12 loads, so a
+       group is 14 cells, 161.5 um2 and 40.8 um of row.
      - spare count and area in ``make check-floorplan``
      - open
    * - Plan review 14, spare flip-flops in the scan check. The floorplan and

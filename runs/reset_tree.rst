@@ -12,6 +12,8 @@ Cause
 -----
 
 ``tests/check_reset_tree.tcl`` measured the routed layout of release 1.1
+(release 1.0's routed database, which the ECO of release 1.1 keeps but for
+four timebase cells, rebuilt from commit ebf4d53 in a scratch clone)
 from the output of ``u_core_reset`` (``make check-reset-tree-selftest``,
 which must see the check fail there). The deepest path crosses 18 buffers
 and the test mode mux, and a path report to that pin shows the same 18

@@ -300,7 +300,7 @@ began, and corrected.
        cell, since 23 inputs on two tie cells give nets of 12 loads, so a
        group is 14 cells, 161.5 um2 and 40.8 um of row.
      - spare count and area in ``make check-floorplan``
-     - open
+     - passes (114 groups, 1,596 cells, 18,409 um2)
    * - Plan review 14, spare flip-flops in the scan check. The floorplan and
        scan check counts every flip-flop without a scan input as unscanned,
        so 110 spare flip-flops fail it.
@@ -309,7 +309,7 @@ began, and corrected.
        flip-flops.
      - ``make check-floorplan``, and its self-test on a non-spare flip-flop
        left out of the chains
-     - open
+     - passes; the self-test fails the check as it must
    * - Plan review 15, chain ports leave reset two edges after the rest. The
        chain clears its registers from its own resynchronizer, so with a
        distribution stage its ports leave reset at E6. Using the distribution
@@ -319,8 +319,8 @@ began, and corrected.
      - The chain keeps its resynchronizer, fed from its edge's distribution
        register, and the interface manual states the release edge by edge.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_min``, with
-       the first accepting cycle of each port
-     - open
+       the first accepting cycle of each port, ``make reset-probe``
+     - passes (chain ports at E6 in every release)
    * - Plan review 16, reset tree planned before its sinks are placed. The
        floorplan stage runs before any cell has a place, and timing repair
        buffers any net again, which is how release 1.1 came to 22 repair
@@ -330,7 +330,7 @@ began, and corrected.
        stitching, and its registers and buffers are fixed.
      - ``make check-reset-tree`` (at most six buffers in series from each
        distribution register, recovery and removal slack at slow and fast)
-     - open
+     - passes (at most 4); fails on release 1.1's 18 as it must
    * - Plan review 17, the density configuration can't pass TopMetal2. The
        kit's global TopMetal2 minimum (TM2.c, 25%) belongs to the chip,
        whose grid fills that layer, and the kit has no waivers.

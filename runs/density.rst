@@ -92,11 +92,37 @@ measurement above::
    GatPoly    Density % = 20.78%  [Min = 15.00%]
    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
 
+Release 2.0 layout
+------------------
+
+The same scripts on the 2.0 netlist, with the spare cells and the reset
+tree, in the flow of commit 83e52a6 at 4 threads (``make gds``, then
+``make density-map``)::
+
+   gds: Activ fill of 13221 shapes, 211536 um2, 3.73% of the die
+   gds: GatPoly fill of 13221 shapes, 42307 um2, 0.75% of the die
+   Activ: global 39.05%, windows 36.85% to 40.99%, lowest at (1214, 0) um
+   GatPoly: global 20.64%, windows 18.27% to 23.58%, lowest at (1214, 0) um
+
+=========== ================= =================
+layer       release 1.1 ECO   release 2.0
+=========== ================= =================
+Activ       32.37 / 29.98     39.05 / 36.85
+GatPoly     19.11 / 16.88     20.64 / 18.27
+Metal1      47.79 / 43.98     44.00 / 41.28
+Metal2      38.03 / 32.77     37.79 / 32.38
+Metal3      40.65 / 34.73     40.22 / 33.57
+Metal4      44.07 / 37.26     43.73 / 37.43
+Metal5      55.19 / 47.36     53.67 / 42.95
+TopMetal1   39.18 / 38.46     38.98 / 37.31
+TopMetal2   0 / 0             0 / 0
+=========== ================= =================
+
 Not checked
 -----------
 
-The main DRC deck (M1.b among its rules) and the part of the extra rules
-that holds the filler rules had not finished when this record was written,
-so the decaps and the device fill are not yet shown clean by the kit's
-deck. LVS was not run on the trial, nor was an ECO refill. The trial is
-release 1.1's layout, not the 2.0 netlist.
+The trial's run of the main DRC deck (M1.b among its rules) and of the part
+of the extra rules that holds the filler rules was stopped unfinished, once
+the whole sign-off of release 2.0 had begun, which runs them on the 2.0
+stream (run record Release 2.0: whole sign-off from a fresh clone). No ECO
+refill has been run, so the refill with decaps is untested.

@@ -108,6 +108,32 @@ Release 1.1 signed off at +0.705 ns setup (slow) and +0.079 ns hold (fast).
 and fill. Trial B's detailed route ended with 0 violations and 0 antenna
 violations.
 
+Release 2.0 layout
+------------------
+
+With the spare cells and the decap fill in, the flow of commit 83e52a6 at 4
+threads built the same tree (``reset tree: 8 distribution registers, 365
+buffers``), and ``make check-reset-tree`` on its routed layout passed at slow
+and fast:
+
+================== ===== ====== ========= ========= ========= =========
+register           sinks series recovery  removal   recovery  removal
+                                 slow      slow      fast      fast
+================== ===== ====== ========= ========= ========= =========
+u_rst_ring         712   4      +5.630    +1.287    +6.933    +0.466
+u_rst_lanes_low    132   3      +6.053    +0.996    +7.075    +0.370
+u_rst_lanes_high   117   3      +5.770    +1.244    +6.912    +0.457
+u_rst_profile      124   3      +6.038    +1.241    +7.105    +0.442
+u_rst_control      1343  4      +5.300    +1.284    +6.858    +0.455
+u_rst_history      3     1      +6.838    +0.770    +7.395    +0.275
+u_rst_west         61    2      +6.405    +0.963    +7.227    +0.344
+u_rst_east         1     0      data pin  data pin  data pin  data pin
+================== ===== ====== ========= ========= ========= =========
+
+The longest tree delay is 1.533 ns at slow, behind ``u_rst_control``, against
+4.295 ns behind the synchronizer in release 1.1. ``u_rst_east`` drives only
+the chain's resynchronizer, whose data pin has +6.824 ns of setup at slow.
+
 Open items
 ----------
 

@@ -322,10 +322,11 @@ merge register at the centre and an output register at the east edge, each
 with a skid buffer so that every ready is registered. The merge decides its
 grant for the next cycle one cycle ahead, so that both readies leave
 registers, and an idle merge parks the grant on the west side, so that an
-upstream beat spends one cycle in each register. The chain and record registers are cleared
-synchronously from a second synchronizer, fed by the east edge's
-distribution register, so that a
-neighbour never sees a chain output change between clock edges. The
+upstream beat spends one cycle in each register. The chain and record
+registers are cleared synchronously, each from a second synchronizer of its
+own, fed by the east edge's distribution register for the chain and by the
+control band's for the record buffer, so that a neighbour never sees a chain
+output change between clock edges. The
 handshake, the merge order, the closing of cut records and the latency are
 given in the Addax-MEP interface, Chain.
 

@@ -118,6 +118,20 @@ TopMetal1   39.18 / 38.46     38.98 / 37.31
 TopMetal2   0 / 0             0 / 0
 =========== ================= =================
 
+The density configuration's whole run on that stream, in the whole
+sign-off of release 2.0 (run record Release 2.0: whole sign-off from a fresh
+clone), ended ``SIGNOFF OPEN addax_mep_density (not signed off): 28 passed;
+open: drc``, with TM2.c its one failing item, which the pending list holds,
+and no other marker of the main, extra or density rules. Its density deck
+read::
+
+   Activ      Density % = 39.07%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 20.64%  [Min = 15.00%]
+   Metal1     Density % = 44.02%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 53.67%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 38.98%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
 Not checked
 -----------
 

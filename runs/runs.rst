@@ -34,10 +34,17 @@ release 1.1, release 1.0 macro, fresh clone  57      signoff  +0.705   0       +
 release 1.1, ECO, fresh clone                57      signoff  +0.705   0       +0.079   0     0      signoff_release_1_1
 release 1.1, ECO, release bars               57      signoff  +0.705   0       +0.079   0     0      signoff_release_1_1
 release 1.1, pair on the ECO copies          57      signoff  +0.959   0       +0.158   0     0      signoff_release_1_1
+reset tree trial B, 2.0 netlist              57      route    +0.62 r  0       +0.09 r  0     0      reset_tree
+decap and device fill on release 1.1         57      route    +0.67 r  0       +0.09 r  0     0      density
+spare cells trial, sign-off subset           57      route    n/a      n/a     n/a      0     0      spare_cells
+release 2.0 layout, sign-off subset          57      signoff  +0.583   0       +0.034   0     n/a    signoff_release_2_0
+crossing hold off, synchronizers at pins     57      signoff  +0.511   0       -1.305   0     n/a    signoff_release_2_0
+release 2.0, macro, fresh clone              57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
-``pass`` stands where only the sign-off check's verdict was recorded.
+``pass`` stands where only the sign-off check's verdict was recorded, and
+``r`` marks the router's own estimate where no sign-off run was made.
 
 ``e`` marks the synthesis tool's own estimate. Areas: 1.77 mm2 of cells at
 the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the

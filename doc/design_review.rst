@@ -339,7 +339,7 @@ began, and corrected.
        is open on it alone. The macro's own configuration is the one signed
        off.
      - ``signoff run signoff/addax_mep_density.toml``
-     - open
+     - passes: OPEN on TM2.c alone, every other DRC and density item passes
    * - Plan review 18, an ECO refill turns decaps back into plain fill. The
        ECO stage removed fillers and refilled with plain fill masters only,
        so a later ECO would give back the Activ that the decaps supplied.

@@ -56,8 +56,8 @@ pair's grid does with 6 um straps at a 60 um pitch.
 Static IR drop adds across the levels, so the 3% per rail allowed at the
 macro's cells is shared out. The macro holds 2.0% per rail, and the chip's
 grid down to the TopMetal1 pins must hold 1.0%. The macro's sign-off found
-0.05% (0.63 mV) at 104.0 mW, and the pair's 0.03% with both copies drawing
-208.4 mW (run record Whole sign-off of both levels from a clean checkout).
+0.06% (0.75 mV) at 105.1 mW, and the pair's 0.03% with both copies drawing
+210.5 mW (run record Release 2.0: whole sign-off from a fresh clone).
 
 Clock
 -----
@@ -65,9 +65,9 @@ Clock
 ``clk`` enters on Metal2 at the centre of the north edge and runs down the
 spine to a tree that reaches every register and the sixteen SRAM clock pins.
 ``axi_clk`` enters on the north edge within the spine. At the slow corner the
-insertion delay of ``clk`` is 2.072 ns against a limit of 3.0 ns, and the
-skew 0.503 ns against 0.6 ns (run record Whole sign-off of both levels from a
-clean checkout, clock tree check).
+insertion delay of ``clk`` is 2.254 ns against a limit of 3.0 ns, and the
+skew 0.411 ns against 0.6 ns, the SRAM clock pins included (run record
+Release 2.0: whole sign-off from a fresh clone, clock tree check).
 
 A Liberty model states the earliest and the latest register of each clock,
 while the macro's port budgets count from the mean arrival at its registers.
@@ -103,8 +103,9 @@ ports                                   clock       input (ns) output (ns) edge
 free of hold checks. The chain and timebase budgets of two abutted copies
 add to one period of ``clk``, so any skew between the ``clk`` pins of
 neighbouring copies falls into those paths. Between the two copies of the
-pair these paths keep 3.77 ns of setup at the slow corner and 0.52 ns of hold
-at the fast corner (run record Flat timing of the pair).
+pair these paths keep 3.68 ns of setup at the slow corner and 0.58 ns of hold
+at the fast corner in flat timing (run record Release 2.0: whole sign-off
+from a fresh clone).
 
 A top counts each port budget of a copy from that copy's clock pin plus the
 mean arrival ``m`` that the ``.clocks`` file of its corner gives, derated as
@@ -152,10 +153,10 @@ length of a second, and it belongs to the next second.
 that copy's next pulse. Software must finish the writes to all four copies
 before the pulse, away from it, and can check bit 2 of ``STATUS`` (seconds
 load pending) in each copy. A write that meets the pulse is described in the
-Addax-MEP interface, section Requests that meet. In release 1.1 each written
+Addax-MEP interface, section Requests that meet. From release 1.1 each written
 value is taken by exactly one pulse. Release 1.0 took a value twice when a
-second write's pending flag rose at the pulse that took the first. Records carry the
-time-valid bit clear until the copy has taken a loaded second.
+second write's pending flag rose at the pulse that took the first. Records
+carry the time-valid bit clear until the copy has taken a loaded second.
 
 Resets
 ------
@@ -166,7 +167,14 @@ each is released through a two-stage synchronizer inside the macro and
 reaches the other clock domain through a second one. Each must stay low for
 the minimum length that the Addax-MEP interface, section Resets, gives, with
 both clocks running. ``test_mode`` must be 0 in function, since it bypasses
-the reset synchronizers.
+the reset synchronizers and the distribution registers behind them.
+
+From release 2.0 the core reset passes one distribution register for each
+floorplan region, so the copy's registers leave reset one ``clk`` edge later
+than in release 1.x, and ``chain_in_ready`` and ``chain_out_active`` rise on
+the sixth ``clk`` edge after ``rst_n`` is sampled high (the fifth in release
+1.x). A chip that counts edges from the release of ``rst_n`` must allow for
+that edge.
 
 A copy whose core is in reset affects its neighbours as follows.
 
@@ -190,18 +198,20 @@ Scan
 ----
 
 Each copy has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-of 2,321 and 2,322 flip-flops, 18,575 in all (run record Layout at 57
-lanes). The chains are stitched by location inside the macro. A chain stays
-in one clock domain or changes domain only through a lockup latch, and no
-chain ends on the first stage of a synchronizer.
+of 2,322 and 2,323 flip-flops, 18,583 in all, the eight distribution
+registers of the core reset among them (run record Release 2.0: whole
+sign-off from a fresh clone). The chains are stitched by location inside the
+macro. A chain stays in one clock domain or changes domain only through a
+lockup latch, and no chain ends on the first stage of a synchronizer. The
+114 spare flip-flops are in no chain.
 
 In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
 ``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
-against ``clk``, and the macro's shift mode has 7.403 ns of setup slack at the
-slow corner (run record Whole sign-off of both levels from a clean
-checkout). The SRAMs are in no chain and are held idle while ``scan_en`` is
-1, and clock gates take ``scan_en`` on their test enable. The shift
+against ``clk``, and the macro's shift mode has 7.157 ns of setup slack at the
+slow corner (run record Release 2.0: whole sign-off from a fresh clone).
+The SRAMs are in no chain and are held idle while ``scan_en`` is 1, and
+clock gates take ``scan_en`` on their test enable. The shift
 constraints of the hand-off hold these settings.
 
 Antenna diodes
@@ -228,42 +238,40 @@ than 0.16 um2 count, and found no marker on the pair (run record Release
 Density and fill
 ----------------
 
-The macro's stream carries metal fill on Metal1 to Metal5 and TopMetal1,
-none on Activ, GatPoly or TopMetal2. ``make density`` runs the kit's density
-deck on it. No window rule broke (the 800 um windows included), and two
-global rules, which the kit sets for a whole chip, did:
+The macro's stream meets the kit's density rules on every layer that the
+macro owns, Activ, GatPoly and Metal1 to TopMetal1, over the whole macro and
+in every window. Its rows are filled with decap cells wherever a gap of four
+sites or more allows, and with plain fill cells elsewhere. Activ and GatPoly
+fill squares lie in the macro halos and the core margin, at least 1.5 um from
+every cell and out of the keep-out, and metal fill covers Metal1 to Metal5
+and TopMetal1. TopMetal2 carries nothing, so the kit's global TopMetal2
+minimum (TM2.c, 25%) is the chip's to meet with its supply grid and fill.
+The densities are given in the run record Density of the macro's stream.
 
-========== ========= ===================== ===========================================
-layer      density   kit's global bounds   state
-========== ========= ===================== ===========================================
-Activ      32.4%     35% to 55%            below (AFil.g): no Activ fill in the macro
-GatPoly    19.1%     at least 15%          within
-Metal1     47.8%     35% to 60%            within
-Metal2     38.0%     35% to 60%            within
-Metal3     40.7%     35% to 60%            within
-Metal4     44.1%     35% to 60%            within
-Metal5     55.2%     35% to 60%            within
-TopMetal1  39.2%     25% to 70%            within
-TopMetal2  0%        25% to 70%            below (TM2.c): left to the chip's grid
-========== ========= ===================== ===========================================
+Spare cells
+-----------
 
-(Run record Release 1.0: whole sign-off from a fresh clone.) A top fills
-TopMetal2 over the macro with its supply grid and fill, and must bring the
-chip's global Activ density to 35% with fill outside the macros, or take a
-later release of the macro with Activ and GatPoly fill.
+From release 2.0 each copy holds 114 groups of spare cells for metal-only
+ECOs, one on each tile of about 200 um that has standard-cell rows. A group
+is one abutted run of 14 cells named ``spare_<row>_<column>_<cell>``: two
+``nand2``, two ``nor2``, two ``inv``, one ``mux2``, one ``a21oi``, one
+``o21ai``, one ``buf_4``, one flip-flop with asynchronous reset, one tie-high
+and two tie-low cells. Every input is tied, the flip-flop's clock included,
+and no output drives a load. The cells are fixed and in no scan chain. The
+hand-off's ``addax_mep_spares.csv`` lists each cell with its master, place
+and orientation. An ECO cuts a spare input from its tie net and joins it to
+the function's net on the metal layers alone.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views and the GDS of release 1.1 and collects
-them with a pin list in ``build/handoff/``, together with a manifest
-(``manifest.json``, and ``manifest.txt`` to read). The manifest gives the
-commit, each file with its size and SHA-256 checksum, and the verdict of the
-ECO's sign-off where its report was run on the same layout, stream and
-netlist. ``make eco-views`` and ``make eco-gds`` build release 1.1's views
-alone, under ``build/addax_mep_eco/views`` and
-``build/addax_mep_eco/pnr/final.gds``, and ``make views`` and ``make gds``
-those of release 1.0 under ``build/addax_mep``. The views
+``make handoff`` builds the views and the GDS of the macro and collects them
+with a pin list and a spare-cell list in ``build/handoff/``, together with a
+manifest (``manifest.json``, and ``manifest.txt`` to read). The manifest
+gives the commit, each file with its size and SHA-256 checksum, the spare
+groups and cells, and the verdict of the macro's sign-off where its report
+was run on the same layout, stream and netlist. Release 1.1's set is built
+from its own commit (74a0f8f) with ``make handoff`` there. The views
 come from the routed database, one timing session a corner, from
 constraints without the driving-cell lines.
 
@@ -271,8 +279,8 @@ constraints without the driving-cell lines.
 view             contents
 ================ ===================================================================
 GDS              ``addax_mep.gds``, the layout merged with the kit's cells and SRAMs, with
-                 metal fill on Metal1 to Metal5 and TopMetal1 (0.42 um gap, 3 um on
-                 TopMetal1), none in the keep-out on Metal1 to Metal4 or over the banks
+                 Activ and GatPoly fill outside the cells and metal fill on Metal1 to
+                 Metal5 and TopMetal1, none in the keep-out or over the banks
 LEF              ``addax_mep.lef``, abstract with pins, obstructions and the keep-out left
                  open on Metal1 to Metal4
 Liberty          ``addax_mep_slow.lib`` (1.08 V, 125 C), ``addax_mep_typ.lib`` (1.20 V, 25 C),
@@ -285,15 +293,20 @@ SDC              ``addax_mep_func.sdc`` and ``addax_mep_shift.sdc``
 pin list         ``addax_mep_pins.csv``, one row a pin, written from the routed database:
                  direction, bit, edge, layer, x and y offset of the pin centre from the die
                  origin, clock, clock edge and port budget
+spare list       ``addax_mep_spares.csv``, one row a spare cell: group, instance, master,
+                 x and y of its origin and orientation
 ================ ===================================================================
 
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and
 fails beyond the 50 ps that a model may stray at each port. The worst port
-is 17 ps off, at ``chain_in_data[2]`` setup at the slow corner, and the
-pair's flat timing agrees with its timing through the models within 48 ps
-(run record Whole sign-off of both levels from a clean checkout). The pair
-level closes timing from these models.
+is 13 ps off, at ``chain_in_data[13]`` setup at the slow corner. The pair's
+flat timing agrees with its timing through the models within 29 ps, but for
+the reset input, where the models read 0.184 ns less slack than flat timing
+at the slow corner and 0.101 ns at the fast one (run record Release 2.0:
+whole sign-off from a fresh clone). A top timed on the models therefore errs
+on the safe side at ``rst_n``. The pair level closes timing from these
+models.
 
 The models leave out the following.
 

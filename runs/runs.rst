@@ -40,6 +40,9 @@ spare cells trial, sign-off subset           57      route    n/a      n/a     n
 release 2.0 layout, sign-off subset          57      signoff  +0.583   0       +0.034   0     n/a    signoff_release_2_0
 crossing hold off, synchronizers at pins     57      signoff  +0.511   0       -1.305   0     n/a    signoff_release_2_0
 release 2.0, macro, fresh clone              57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
+release 2.0, macro, release bars             57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
+release 2.0, density configuration           57      signoff  +0.583   0       +0.034   0     TM2.c  signoff_release_2_0
+release 2.0, pair on the 2.0 copies          57      signoff  +0.916   0       +0.162   0     0      signoff_release_2_0
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -50,8 +53,9 @@ release 2.0, macro, fresh clone              57      signoff  +0.583   0       +
 the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the
 whole runs counts both the router's markers and the kit's deck.
 
-``signoff.csv`` holds the main figures of release 1.0's macro, the ECO of
-release 1.1 and the pair as the sign-off command wrote them with
-``--record`` in the whole run of the record ``signoff_release_1_1``, which
-kept release 1.0's rows, added the ECO's and renewed the pair's; its record
-check compares later runs with it.
+``signoff.csv`` holds the main figures of release 2.0's macro, its density
+configuration and the pair as the sign-off command wrote them with
+``--record`` in the whole run of the record ``signoff_release_2_0``, and the
+rows of release 1.1's ECO from the run of ``signoff_release_1_1``, whose
+configuration has left the head. The record check compares later runs with
+it.

@@ -1,0 +1,188 @@
+Addax-MEP release notes
+=======================
+
+Each release of ``addax_mep`` is a commit, signed off by the whole sign-off
+on a fresh clone of that commit. Releases 1.0 and 1.1 stay buildable from
+their commits.
+
+Release 2.0
+-----------
+
+Release 2.0 of ``addax_mep`` is commit 83e52a6, a new base for the chip's
+tape-out, built from synthesis on with release 1.1's outline, pins, macro
+places, clock plan, port budgets and limits. It changes the following.
+
+* The seconds-load rule of release 1.1 is in ``mep_timebase`` itself, with
+  its bench, scoreboard, model and model tests. The patch, the ECO's
+  configuration and its targets have left the head. The ECO stage stays for
+  the next change and takes its patch on the command line.
+* The core reset passes eight distribution registers, one for each floorplan
+  region, and every register of the ``clk`` domain leaves reset on the same
+  edge, one ``clk`` cycle later than in release 1.x. ``chain_in_ready`` and
+  ``chain_out_active`` rise at E6 (E5 in release 1.x). The tree behind each
+  register is built after the first global placement and fixed, and its
+  deepest path crosses 4 buffers, against 18 behind release 1.1's
+  synchronizer.
+* 114 groups of 14 spare cells (1,596 cells, 18,409 um2) are placed and fixed
+  for metal-only ECOs, and the hand-off lists them.
+* The rows are filled with decaps where they fit, and Activ and GatPoly fill
+  lies in the halos and margins, so the stream meets the kit's density rules
+  on every layer that the macro owns (Activ 39.07%). The project's own run
+  of the kit's density deck is gone, and ``signoff/addax_mep_density.toml``
+  judges density.
+
+Its figures come from the whole sign-off on a fresh clone of that commit (run
+record Release 2.0: whole sign-off from a fresh clone), then ``make handoff``
+and ``signoff run signoff/addax_mep.toml --release`` in the same clone at
+commit 348355e, which adds only records and documents.
+
+* Signed off: the macro, SIGNOFF PASS in the whole run (29 passed) and
+  SIGNOFF PASS at the release bars (30 passed, record 17 of 17).
+* Open: the density configuration, SIGNOFF OPEN on TM2.c alone, and the
+  pair, SIGNOFF OPEN on its two ``tool:`` port-budget items alone.
+* Missed: ``make pair-flat-timing`` finds the models 0.184 ns pessimistic on
+  the reset input (limit 50 ps). Setup (+0.583 ns), hold (+0.034 ns) and
+  shift setup (+7.157 ns) meet their limits but lie below release 1.1's
+  figures.
+
+The hand-off set holds 16 files, the 15 of the table under Release 1.0 and
+``addax_mep_spares.csv``, one row a spare cell with its group, master, place
+and orientation, written by ``make spare-list`` from the routed database.
+The manifest gives the spare groups and cells.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``addax_mep`` is commit daa8a1f. Its
+figures come from the whole sign-off on a fresh clone of that commit (run
+record runs/signoff_release): ``make -k signoff SIGNOFF_FLAGS=--record``,
+then ``make handoff`` and ``signoff run signoff/addax_mep.toml --release``.
+The commits after it add the run record, this section, the stricter
+antenna check of the pair and its notes; none changes the macro's RTL,
+constraints, flow or limits.
+
+* Signed off: the macro, SIGNOFF PASS in the whole run (29 passed, record
+  not applicable under ``--record``) and SIGNOFF PASS at the release bars
+  (30 passed, record 17 of 17), with nothing open.
+* Open: the pair ``addax_pair``, SIGNOFF OPEN on its port-budget items
+  alone (``tool:`` rows in ``signoff/pending``); ``make
+  pair-flat-timing`` stands in and passes. The pair is the project's test of
+  abutment, not a deliverable.
+* Not proved: five surviving mutants rest on written arguments (Known
+  weaknesses).
+
+============= =========================== ============================================================
+view          file in ``build/handoff``   made by
+============= =========================== ============================================================
+GDS with fill ``addax_mep.gds``           ``make gds``: the routed DEF streamed with the kit's cells
+                                          and SRAMs, then metal fill
+LEF           ``addax_mep.lef``           ``make views``: the routed database's abstract, the keep-out
+                                          left open
+Liberty       ``addax_mep_CORNER.lib``    ``make views``: one timing session a corner (slow, typ,
+                                          fast) on the routed database and its extracted parasitics
+clock arrival ``addax_mep_CORNER.clocks`` the same sessions: the mean clock arrival at the registers
+netlist       ``addax_mep.v``             ``make views``: the routed netlist without fill cells
+SPEF          ``addax_mep_CORNER.spef``   the same sessions: extraction of the routed database
+SDC           ``addax_mep_MODE.sdc``      ``make views``: the committed constraints of the func and
+                                          shift modes
+pin list      ``addax_mep_pins.csv``      ``make pinlist``: the routed database, budgets from the func
+                                          constraints
+manifest      ``manifest.json``, ``.txt`` ``make handoff``: checksums, commit, verdict
+============= =========================== ============================================================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``addax_mep`` is commit 74a0f8f. It changes one rule of the
+timebase: a pulse that takes a pending seconds load clears it, so each value
+written to ``SECONDS_NEXT`` is taken by exactly one pulse. Release 1.0 took
+a value twice when a second write's pending flag rose at the pulse that took
+the first (Addax-MEP interface, Requests that meet; review table, Release
+1.1). The change is made as a functional ECO on release 1.0's routed
+layout, which ``make`` still builds unchanged:
+
+* ``eco/seconds_load.patch`` holds the RTL change (one gate's worth on
+  ``u_timebase.load_pending``), the bench's seconds sweep in the ``pps`` run,
+  the model's timebase and its tests. Make applies it to a copy in
+  ``build/addax_mep_eco/src``.
+* ``flow/eco.mk`` synthesizes the copy with release 1.0's settings, and
+  ``flow/mep/eco.tcl`` reads release 1.0's routed database, copies the
+  changed register's fan-in into it (``flow/mep/eco_cone.py`` writes the
+  edits), places the new cells with every start cell locked, routes the
+  changed nets incrementally, refills the rows and writes the layout, from
+  which the views and the GDS are made by release 1.0's stages.
+* ``signoff/addax_mep_eco.toml`` is the ECO's own sign-off, with the macro's
+  locked limits, a ``[frozen]`` table on release 1.0's routed DEF (pins, pin
+  order, outline, placement, clock tree) and goals for the cells and nets
+  that the ECO may change.
+
+Its figures come from the whole sign-off on a fresh clone of that commit
+(run record runs/signoff_release_1_1), then ``make handoff`` and ``signoff
+run signoff/addax_mep_eco.toml --release`` in the same clone at commit
+1f0c6b0 and after it. The commits after 74a0f8f shorten the CI targets, move
+the hand-off's pin list out of a nested make that had begun to lay out the
+ECO's netlist anew, and add the records; none changes the RTL, the patch,
+the constraints, the layout scripts or the limits, and none changes a file
+that the run built.
+
+* Signed off: the macro in release 1.1, SIGNOFF PASS in the whole run (30
+  passed, record not applicable under ``--record``) and SIGNOFF PASS at the
+  release bars (31 passed, record 17 of 17), and release 1.0's configuration, SIGNOFF PASS
+  in the same run.
+* Open: the pair, SIGNOFF OPEN on its port-budget items alone, as in
+  release 1.0; ``make pair-flat-timing`` stands in and passes (48 ps).
+* The hand-off set of ``make handoff`` is release 1.1's, from the ECO's
+  database, and its manifest gives the ECO's verdict. Its files are made as
+  the table of release 1.0 gives, by ``make eco-views`` and ``make eco-gds``
+  on the ECO's folder.
+
+The ECO added four cells, removed one and moved or resized none; the router
+rewired 12 nets, nine of the patch and three neighbours (run record
+runs/eco_seconds_load). The bench's new case fails on release 1.0's RTL
+(``make eco-bench-first``), and equivalence fails on release 1.0's routed
+netlist against the patched RTL, so both checks see the change.
+
+Known weaknesses of releases 1.0 and 1.1
+---------------------------------------
+
+Known weaknesses: eight mutants of the sign-off draws survive at the
+two levels (two in the macro's control set, six at the pair), and the
+sign-off report keeps listing them. Three are proved equal to the original
+design by ``make mutant-proofs`` (the scheduler's segment index, the
+history's bank 0 read and the sequencer's reference enable). The other five
+rest on written arguments, not proofs: the lane hold gate of group 14, bit 8
+of the square root's pending word, the profile's unreset read valid, the
+tracker's seconds load and the pursuit's neighbours state. Each of these
+differs at its own module's ports, and the equivalence checker gave no
+answer at the larger scope within its budget (runs/mutant_survivors).
+
+The seconds sweep of release 1.1 finds the edge at which a write reaches the
+core from the device's own first values, so only the second and third value
+of each trial test the rule independently. A single write whose flag meets
+a pulse with no load pending is tested in the model's tests only, and the
+sweep needs a ``clk`` period that divides the 16 ns ``axi_clk`` period
+(tb/README, Seconds sweep).
+
+The mean clock arrival that the views hand on is taken at a 0.06 ns
+clock-pin transition, the pair's own, so a top with a slower tree will see
+its port budgets shift by about 0.6 ps for each picosecond of added
+transition.
+
+The sign-off command notes what it leaves out, and these stand unchecked:
+the kit's density rules (the configuration does not ask for them and the
+requirements set no density), 149 of the 58,812 compare points of
+the RTL-to-layout comparison, in the pursuit's multipliers, rest on 20,000
+random cycles rather than a proof, equivalence holds ``scan_en`` and
+``test_mode`` at 0, and power leaves out glitches. The sign-off command does
+not see antenna breaks across a copy's edge in the pair; ``make
+pair-antenna`` reads the pair's stream with the kit's antenna deck less its
+allowance for drivers that only a higher metal joins, and found no marker
+(runs/signoff_release).
+
+Open in 1.0 and 1.1: ``make density`` failed. The kit's density deck, run on
+the macro's stream by the project, found every window within bounds and two
+global rules broken: Activ at 32.4% against a chip minimum of 35% (the flow
+filled metal only) and TopMetal2 at 0%, which the chip's supply grid covers.
+Release 2.0 fills Activ and judges density by the sign-off command (Release
+2.0, above).
+

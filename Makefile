@@ -136,6 +136,7 @@ PROBE_RUNS := reset_core reset_axi reset_min
 .PHONY: reset-probe
 reset-probe:
 	rm -rf $(PROBE)
+	@mkdir -p $(dir $(PROBE))
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module addax_mep_tb -Itb --Mdir $(PROBE) $(KIT_MODELS) $(MACRO_RTL) tb/addax_mep_tb.sv \
 	  tb/mep_release_probe.sv > $(PROBE).log 2>&1 || { tail -20 $(PROBE).log; exit 1; }

@@ -162,10 +162,14 @@ ci-function:
 # both levels through detailed routing, judged by the sign-off command's layout and timing checks
 LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack,electrical
 
+# the pair is laid out while the macro's checks run
 ci-flow: $(MEP_PNR)/5_route.odb
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory mep-views pair-route > $(SIGNOFF_OUT)/ci_pair_route.log 2>&1 & route=$$!; \
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
-	$(MAKE) mep-views pair-route && \
-	signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
+	wait $$route; pair=$$?; tail -3 $(SIGNOFF_OUT)/ci_pair_route.log; \
+	test $$pair -eq 0 && signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/layout_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
 ci-equiv: equiv

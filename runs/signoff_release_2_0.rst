@@ -194,6 +194,32 @@ The manifest's verdict is the whole run's, whose report read the same GDS,
 DEF and synthesis netlist. The release bars ran afterwards into the same
 report folder.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 35f9007 with an empty ``HOME``, run
+alone, took 2,413 s::
+
+    == passed in 2 s: make model-test
+    == FAILED in 0 s: make reset-probe
+    == passed in 703 s: make ci-function
+    == passed in 1317 s: make ci-flow
+    == passed in 190 s: make ci-equiv
+    == passed in 83 s: make ci-early
+    == passed in 118 s: make ci-floorplan
+    ci: 6 passed, 1 failed
+
+``make reset-probe`` wrote its log into ``build/addax_mep``, which a clean
+build does not have yet. Commit e7b6047 makes that folder first. ``make
+ci-flow`` ran the macro's layout checks and then laid out the pair, and
+commit 9605a0e lays out the pair while the checks run. Both targets were run
+again on a fresh clone of 9605a0e with an empty ``HOME``: ``make
+reset-probe`` passed (81 releases checked in ``reset_min``), and ``make
+ci-flow`` passed in 1,357 s, against 1,317 s before. The pair's layout ended
+within the macro's checks, but those took longer on the loaded machine, and
+the routing check alone is most of the target, so CI stays near 40 minutes
+rather than half an hour.
+
 What failed or was not checked
 ------------------------------
 

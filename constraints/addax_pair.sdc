@@ -61,7 +61,7 @@ source /opt/signoff/sdc.tcl
 # pin plus the copy's own mean arrival at its registers, which the macro's
 # views give beside each model, derated as the pair's own tree is. With ideal
 # clocks the timer already puts the copies' registers at the edge.
-proc copy_mean_arrival {clock} {
+proc copy_clock_file {clock kind} {
   set views build/addax_mep/views
   if {[info exists ::env(VIEWS_DIR)]} {
     set views $::env(VIEWS_DIR)
@@ -83,11 +83,18 @@ proc copy_mean_arrival {clock} {
   set lines [split [read $channel] \n]
   close $channel
   foreach line $lines {
-    if {[llength $line] == 2 && [lindex $line 0] eq $clock} {
+    if {[string match #* $line]} continue
+    if {$kind eq "mean" && [llength $line] == 2 && [lindex $line 0] eq $clock} {
       return [lindex $line 1]
     }
+    if {$kind eq "reset" && [llength $line] == 3 && [lindex $line 0] eq "reset" && [lindex $line 1] eq $clock} {
+      return [lindex $line 2]
+    }
   }
-  error "no mean arrival of $clock in [lindex $files 0]"
+  error "no $kind arrival of $clock in [lindex $files 0]"
+}
+proc copy_mean_arrival {clock} {
+  return [copy_clock_file $clock mean]
 }
 
 array unset ::copy_clocks
@@ -162,11 +169,15 @@ if {$sdc_mode ne "shift"} {
   # Every reset asserts asynchronously and is released through synchronizers
   # of both clocks inside its copy. The ports need a bound but no hold check.
   # A model keeps the tree inside the copy in its arcs, where
-  # -ignore_clock_latency does not reach, so each clock's bound is cut by its
-  # tree.
+  # -ignore_clock_latency does not reach, so each clock's bound is cut by the
+  # early clock arrival at the synchronizer that binds the arc, which the
+  # views give beside the mean. Flat, or with ideal clocks, nothing is cut.
   foreach clock {clk axi_clk} {
-    set inside [lindex [copy_clock $clock u_west] 1]
-    set_max_delay [expr {7.6 - $inside * $::late_derate}] -ignore_clock_latency -from $resets -to [get_clocks $clock]
+    set cut 0.0
+    if {[lindex [copy_clock $clock u_west] 1] != 0.0} {
+      set cut [copy_clock_file $clock reset]
+    }
+    set_max_delay [expr {7.6 - $cut}] -ignore_clock_latency -from $resets -to [get_clocks $clock]
   }
   set_false_path -hold -from $resets
 }

@@ -52,6 +52,37 @@ puts $arrivals "# mean clock arrival at the registers (ns), addax_mep at $corner
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   puts $arrivals "$clock [format %.4f [mean_clock_arrival $clock]]"
 }
+
+# A reset input's arc in the model is its recovery check less the early
+# clock arrival at the synchronizer that it reaches, while a top bounds the
+# reset with the clock latency ignored. The model matches flat timing if the
+# top's bound is cut by
+#   L = min over registers (slack + early clock arrival) - min (slack)
+# over the recovery checks from the reset inputs that the clock captures,
+# taken with the macro's own bound: the clock arrival of the register that
+# binds the arc, which differs from the mean.
+set recovery [dict create]
+foreach path [find_timing_paths -from [get_ports {rst_n axi_rst_n}] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set clock [get_property $path endpoint_clock]
+  if {$clock eq ""} continue
+  set arrival [get_property [get_property $path endpoint_clock_pin] arrival_min_rise]
+  dict lappend recovery [get_name $clock] [list [get_property $path slack] $arrival]
+}
+if {![dict size $recovery]} {
+  error "views: no recovery check from the reset inputs"
+}
+puts $arrivals "# clock arrival (ns) that a reset input's arc in the model takes off its recovery check, by clock"
+dict for {clock checks} $recovery {
+  set least Inf
+  set cut Inf
+  foreach check $checks {
+    lassign $check slack arrival
+    set least [expr {min($least, $slack)}]
+    set cut [expr {min($cut, $slack + $arrival)}]
+  }
+  puts $arrivals "reset $clock [format %.4f [expr {$cut - $least}]]"
+}
 close $arrivals
 
 # the other views come from the slow session alone

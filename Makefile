@@ -6,8 +6,7 @@ include tools/tools.mk
 define inputs
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 endef
 
 .PHONY: lint synth
@@ -49,13 +48,11 @@ synth: $(SYNTH_DIR)/synth.v
 # rewritten only when a source comes or goes, or LANES changes
 $(SYNTH_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(MACRO_RTL) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; printf '%s\n' $(MACRO_RTL) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(SYNTH_DIR)/lanes: FORCE
 	@mkdir -p $(@D)
-	@echo '$(LANES)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; echo '$(LANES)' > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(eval $(call inputs,$(SYNTH_DIR)/inputs,$(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/lanes $(MACRO_RTL) $(MACRO_SDC) tools/synth.tcl tools/tools.mk))
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
@@ -152,10 +149,11 @@ reset-probe:
 
 # both levels side by side, each on its share of the cores
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_JOBS ?= 7
 
 ci-function:
-	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
-	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j 7 --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
+	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
+	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
 	wait $$mep; mep=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 

@@ -43,8 +43,7 @@ eco-model-test: $(ECO_SRC)/applied
 # synthesis of the patched RTL with the settings of release 1.0
 $(ECO_SYNTH_DIR)/rtl.f: $(ECO_SRC)/applied
 	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_RTL) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; printf '%s\n' $(ECO_RTL) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 

@@ -5,8 +5,7 @@ ifndef inputs
 define inputs
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 endef
 endif
 FORCE:
@@ -49,8 +48,7 @@ MEP_ENV = RESULTS_DIR=$(MEP_PNR) NETLIST=$(MEP_NETLIST) SDC_FILE=$(MEP_SDC) PNR_
 # edit elsewhere in this fragment redoes no stage
 $(MEP_PNR)/settings: flow-settings
 	@mkdir -p $(@D)
-	@echo '$(MEP_ENV)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; echo '$(MEP_ENV)' > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 MEP_SETUP := $(MEP_FLOW)/setup.tcl $(MEP_SDC) $(MEP_PNR)/settings
 
@@ -171,8 +169,7 @@ PAIR_ENV = RESULTS_DIR=$(PAIR_PNR) NETLIST=$(PAIR_NETLIST) SDC_FILE=$(PAIR_SDC) 
 
 $(PAIR_PNR)/settings: flow-settings
 	@mkdir -p $(@D)
-	@echo '$(PAIR_ENV)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; echo '$(PAIR_ENV)' > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 PAIR_SETUP := $(PAIR_FLOW)/setup.tcl $(PAIR_SDC) $(PAIR_PNR)/settings
 

@@ -117,3 +117,34 @@ if {$sdc_mode eq "func"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
   set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 }
+
+# data inputs of the scan flip-flops of one clock
+proc scan_data_pins {clock mode} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock $clock -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+    # the exception below holds only where scan_en reaches the enable
+    if {$mode eq "shift" && [sta::pin_sim_logic_value [get_pins [get_full_name $cell]/SCE]] ne "1"} {
+      error "scan enable of [get_full_name $cell] is not held at 1 in shift"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+if {$sdc_mode ne "func"} {
+  # In shift every scan flip-flop takes its scan input, since SCE is held at
+  # 1, but the cell's hold check on D is not conditioned on SCE as its setup
+  # check is. Hold between the clocks into D is then no real check, as in
+  # operation. The router's mode drops it too, so that no crossing is padded
+  # for hold at a data input, where the pad would slow the core's own paths.
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    set pins [scan_data_pins $to $sdc_mode]
+    if {[llength $pins]} {
+      # no hold between the clocks into a data input, as above
+      set_false_path -hold -from [get_clocks $from] -to $pins
+    }
+  }
+}

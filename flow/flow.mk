@@ -132,6 +132,19 @@ views: mep-views $(MEP_SPEFS) $(MEP_NETLIST_VIEWS) $(MEP_PNR)/final.gds
 gds: $(MEP_PNR)/final.gds
 
 # insertion delay and skew over every register and macro clock pin
+# the shift constraints read on the routed layout, and refused with one
+# scan enable held at 0
+SCAN_ENABLE_TEST ?= build/addax_mep/checks/scan_enable
+.PHONY: check-scan-enable
+check-scan-enable: $(MEP_PNR)/5_route.odb
+	@mkdir -p $(SCAN_ENABLE_TEST)
+	$(MEP_ENV) ENABLE=held $(PNR) -exit -no_init -threads $(THREADS) -log $(SCAN_ENABLE_TEST)/held.log \
+	  tests/scan_enable_selftest.tcl > /dev/null || { tail -5 $(SCAN_ENABLE_TEST)/held.log; exit 1; }
+	grep '^PASS' $(SCAN_ENABLE_TEST)/held.log
+	$(MEP_ENV) ENABLE=broken $(PNR) -exit -no_init -threads $(THREADS) -log $(SCAN_ENABLE_TEST)/broken.log \
+	  tests/scan_enable_selftest.tcl > /dev/null || { tail -5 $(SCAN_ENABLE_TEST)/broken.log; exit 1; }
+	grep '^PASS' $(SCAN_ENABLE_TEST)/broken.log
+
 check-clock-tree: $(MEP_SPEFS)
 	@mkdir -p $(MEP_CHECKS)
 	$(MEP_ENV) CORNERS="$(MEP_CORNERS)" DEF_FILE=$(MEP_CHECK_DEF) VIEWS_DIR=$(MEP_VIEWS) $(PNR) -exit -no_init \

@@ -13,7 +13,8 @@ global_route -congestion_report_file $results/reports/5_congestion.rpt -verbose
 # capacitance are repaired again on global-route parasitics with a margin
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+# sign-off read 0.1 to 0.2 ns more setup slack than global route did
+repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

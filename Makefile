@@ -178,7 +178,7 @@ ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
-ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable
+ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable check-reset-tree-lengthened
 
 # scan shift and four-state simulations of the routed netlist
 NETSIM_DIR ?= build/addax_mep/netsim
@@ -219,7 +219,7 @@ signoff-density: $(SYNTH_DIR)/synth.v views
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: check-floorplan check-clock-tree check-reset-tree check-scan-enable check-liberty scan-shift xprop reset-probe lanes pair-flat-timing
+own-checks: check-floorplan check-clock-tree check-reset-tree check-reset-tree-lengthened check-scan-enable check-liberty scan-shift xprop reset-probe lanes pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

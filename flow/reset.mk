@@ -3,7 +3,7 @@
 RESET_CORNERS := slow fast
 RESET_CHECK = $(MEP_ENV) SDC_MODE=func $(PNR) -exit -no_init -threads $(THREADS)
 
-.PHONY: check-reset-tree check-reset-tree-selftest
+.PHONY: check-reset-tree check-reset-tree-selftest check-reset-tree-lengthened
 check-reset-tree: $(foreach corner,$(RESET_CORNERS),$(MEP_VIEWS)/addax_mep_$(corner).spef)
 	@mkdir -p $(MEP_CHECKS)
 	@status=0; for corner in $(RESET_CORNERS); do \
@@ -35,3 +35,18 @@ check-reset-tree-selftest: $(RESET_OLD_PNR)/final.def $(RESET_OLD_PNR)/5_route.s
 	  grep -q '^FAIL series/u_core_reset.synced' $(RESET_TEST)/old_$$corner.log || exit 1; \
 	done
 	@echo "check-reset-tree-selftest: PASS, the check refused release 1.1's core reset at $(RESET_CORNERS)"
+
+# The same check on a scratch copy of the routed layout with seven buffers
+# put in series behind the ring's distribution register must refuse it.
+RESET_LONG := $(MEP_CHECKS)/reset_tree_lengthened
+
+check-reset-tree-lengthened: $(foreach corner,$(RESET_CORNERS),$(MEP_VIEWS)/addax_mep_$(corner).spef)
+	@mkdir -p $(RESET_LONG)
+	DEF_FILE=$(MEP_CHECK_DEF) OUT_DEF=$(RESET_LONG)/lengthened.def RESET_ROOT=u_rst_ring.released \
+	  $(OPENROAD) tests/lengthen_reset_path.tcl > $(RESET_LONG)/lengthen.log 2>&1 || { tail -5 $(RESET_LONG)/lengthen.log; exit 1; }
+	CORNERS=slow DEF_FILE=$(RESET_LONG)/lengthened.def SPEF_FILE=$(MEP_VIEWS)/addax_mep_slow.spef \
+	  RESET_ROOTS=u_rst_ring.released $(RESET_CHECK) -log $(RESET_LONG)/slow.log \
+	  tests/check_reset_tree.tcl > /dev/null && { echo "the check passed seven extra buffers"; exit 1; }; \
+	grep -E '^(PASS|FAIL) series' $(RESET_LONG)/slow.log; \
+	grep -q '^FAIL series/u_rst_ring.released: [0-9]* buffers in series' $(RESET_LONG)/slow.log
+	@echo "check-reset-tree-lengthened: PASS, the check refused seven more buffers behind u_rst_ring.released"

@@ -291,8 +291,8 @@ began, and corrected.
        base's views. The ECO stage stays generic and takes its patch on the
        command line. Release 1.1 stays buildable from its commit.
      - CI on the first 2.0 commit, the whole sign-off on a fresh clone
-     - passes: the whole sign-off of 83e52a6 on a fresh clone, and CI on a
-       fresh clone once its reset probe target was mended
+     - passes: the whole sign-off of 35d543e on a fresh clone, and CI on a
+       fresh clone
    * - Plan review 13, spare-cell figures. A group is thirteen cells and
        41.8 um of row (158 um2), not eleven cells.
      - low
@@ -331,7 +331,8 @@ began, and corrected.
        stitching, and its registers and buffers are fixed.
      - ``make check-reset-tree`` (at most six buffers in series from each
        distribution register, recovery and removal slack at slow and fast)
-     - passes (at most 4); fails on release 1.1's 18 as it must
+     - passes (at most 4); fails on release 1.1's 18 as it must, and on
+       the routed layout with seven buffers added (11), which CI runs
    * - Plan review 17, the density configuration can't pass TopMetal2. The
        kit's global TopMetal2 minimum (TM2.c, 25%) belongs to the chip,
        whose grid fills that layer, and the kit has no waivers.

@@ -8,7 +8,7 @@ their commits.
 Release 2.0
 -----------
 
-Release 2.0 of ``addax_mep`` is commit 83e52a6, a new base for the chip's
+Release 2.0 of ``addax_mep`` is commit 35d543e, a new base for the chip's
 tape-out, built from synthesis on with release 1.1's outline, pins, macro
 places, clock plan, port budgets and limits. It changes the following.
 
@@ -27,28 +27,46 @@ places, clock plan, port budgets and limits. It changes the following.
   for metal-only ECOs, and the hand-off lists them.
 * The rows are filled with decaps where they fit, and Activ and GatPoly fill
   lies in the halos and margins, so the stream meets the kit's density rules
-  on every layer that the macro owns (Activ 39.07%). The project's own run
-  of the kit's density deck is gone, and ``signoff/addax_mep_density.toml``
-  judges density.
+  on every layer that the macro owns. The project's own run of the kit's
+  density deck is gone, and ``signoff/addax_mep_density.toml`` judges
+  density.
+* Hold between the two clocks is no longer checked into the scan
+  flip-flops' data inputs in shift, nor padded there by the router, since
+  those inputs are not captured while ``scan_en`` is 1 (Addax-MEP
+  specification, Clocks, modes and resets). The banks' clock pins have no
+  buffer of their own, the tree's leaves aim at a 0.15 ns transition, and
+  repair keeps more setup and hold slack in hand (run record Release 2.0:
+  timing closure and the pair's reset bound).
+* The views give the clock arrival that each reset input's arc takes off,
+  and the pair cuts its reset bound by it (Addax-MEP integration, Port
+  timing).
 
-Its figures come from the whole sign-off on a fresh clone of that commit (run
-record Release 2.0: whole sign-off from a fresh clone), then ``make handoff``
-and ``signoff run signoff/addax_mep.toml --release`` in the same clone at
-commit 348355e, which adds only records and documents.
+An earlier build of 2.0, commit 83e52a6, without the last two changes, was
+signed off too (run record Release 2.0: whole sign-off from a fresh clone),
+but its setup (+0.583 ns), hold (+0.034 ns) and shift setup (+7.157 ns) lay
+below release 1.1's, and ``make pair-flat-timing`` found its models
+0.184 ns pessimistic on the reset input. 35d543e supersedes it.
+
+Release 2.0's figures come from the whole sign-off on a fresh clone of
+35d543e (run record Release 2.0: whole sign-off after timing closure), then
+``make handoff`` and ``signoff run signoff/addax_mep.toml --release`` in the
+same clone at commit 9bd3949, which adds only records and a self-test of the
+reset tree check.
 
 * Signed off: the macro, SIGNOFF PASS in the whole run (29 passed) and
-  SIGNOFF PASS at the release bars (30 passed, record 17 of 17).
+  SIGNOFF PASS at the release bars (30 passed, record 17 of 17). Setup
+  +0.730 ns, hold +0.107 ns at fast and shift setup +7.479 ns, each above
+  release 1.1's figure.
 * Open: the density configuration, SIGNOFF OPEN on TM2.c alone, and the
   pair, SIGNOFF OPEN on its two ``tool:`` port-budget items alone.
-* Missed: ``make pair-flat-timing`` finds the models 0.184 ns pessimistic on
-  the reset input (limit 50 ps). Setup (+0.583 ns), hold (+0.034 ns) and
-  shift setup (+7.157 ns) meet their limits but lie below release 1.1's
-  figures.
+* The project's own checks pass, ``make pair-flat-timing`` within 23 ps.
+* Below release 1.1: static IR drop, 0.09% against 0.05% (limit 2.0%).
 
 The hand-off set holds 16 files, the 15 of the table under Release 1.0 and
 ``addax_mep_spares.csv``, one row a spare cell with its group, master, place
 and orientation, written by ``make spare-list`` from the routed database.
-The manifest gives the spare groups and cells.
+The manifest gives the spare groups and cells. The ``.clocks`` files have a
+``reset`` line for each clock.
 
 Release 1.0
 -----------
@@ -143,7 +161,7 @@ runs/eco_seconds_load). The bench's new case fails on release 1.0's RTL
 netlist against the patched RTL, so both checks see the change.
 
 Known weaknesses of releases 1.0 and 1.1
----------------------------------------
+----------------------------------------
 
 Known weaknesses: eight mutants of the sign-off draws survive at the
 two levels (two in the macro's control set, six at the pair), and the

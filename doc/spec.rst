@@ -43,7 +43,10 @@ clock       port        ``func``              ``shift``
 Uncertainty is 0.24 ns for setup and 0.05 ns for hold on both clocks in both
 modes. Setup is signed off at the slow corner (1.08 V, 125 C), hold at the
 slow and the fast corner. In ``func`` the inputs ``scan_en`` and ``test_mode``
-are 0, in ``shift`` both are 1.
+are 0, in ``shift`` both are 1. Hold between the two clocks is no check in
+``func``, where they have no phase relation. In ``shift`` they run in phase
+and hold between them is checked into the scan inputs, but not into the data
+inputs of the scan flip-flops, which are not captured while ``scan_en`` is 1.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Both are active low, asserted asynchronously and released through a

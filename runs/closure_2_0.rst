@@ -89,7 +89,7 @@ figure                    83e52a6  trial A  trial B  trial C  trial D  limit
 hold exception            no       yes      yes      yes      yes
 bank clock buffers        yes      no       yes      no       no
 repair margin, route (ns) 0        0.6      0.6      0.8      0.6
-leaves' aim, hold margin  lib, 0.1 lib, 0.1 lib, 0.1 0.15, .15 0.15, .15
+leaves' aim, hold margin  lib, 0.1 lib, 0.1 lib, 0.1 0.15/.15 0.15/.15
 router's own, setup       +0.65    +0.74    +0.65    +0.72    +0.72
 router's own, hold        +0.05    +0.08    +0.07    +0.11    +0.11
 setup, func, slow         +0.583   +0.681   n/a      +0.678   +0.730   0

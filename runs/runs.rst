@@ -39,10 +39,19 @@ decap and device fill on release 1.1         57      route    +0.67 r  0       +
 spare cells trial, sign-off subset           57      route    n/a      n/a     n/a      0     0      spare_cells
 release 2.0 layout, sign-off subset          57      signoff  +0.583   0       +0.034   0     n/a    signoff_release_2_0
 crossing hold off, synchronizers at pins     57      signoff  +0.511   0       -1.305   0     n/a    signoff_release_2_0
-release 2.0, macro, fresh clone              57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
-release 2.0, macro, release bars             57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
-release 2.0, density configuration           57      signoff  +0.583   0       +0.034   0     TM2.c  signoff_release_2_0
-release 2.0, pair on the 2.0 copies          57      signoff  +0.916   0       +0.162   0     0      signoff_release_2_0
+83e52a6, macro, fresh clone                  57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
+83e52a6, macro, release bars                 57      signoff  +0.583   0       +0.034   0     0      signoff_release_2_0
+83e52a6, density configuration               57      signoff  +0.583   0       +0.034   0     TM2.c  signoff_release_2_0
+83e52a6, pair on its copies                  57      signoff  +0.916   0       +0.162   0     0      signoff_release_2_0
+pair reset bound by the views, 2.0 layout    57      flat     n/a      n/a     n/a      n/a   n/a    closure_2_0
+trial A, no data-input crossing hold, margin 57      signoff  +0.681   0       +0.066   0     n/a    closure_2_0
+trial B, as A with bank clock buffers        57      route    +0.65 r  0       +0.07 r  0     n/a    closure_2_0
+trial C, leaves at 0.15 ns, margin 0.8       57      signoff  +0.678   0       +0.080   0     n/a    closure_2_0
+trial D, leaves at 0.15 ns, margin 0.6       57      signoff  +0.730   0       +0.107   0     n/a    closure_2_0
+release 2.0 (35d543e), macro, fresh clone    57      signoff  +0.730   0       +0.107   0     0      signoff_release_2_0_closure
+release 2.0 (35d543e), macro, release bars   57      signoff  +0.730   0       +0.107   0     0      signoff_release_2_0_closure
+release 2.0 (35d543e), density configuration 57      signoff  +0.730   0       +0.107   0     TM2.c  signoff_release_2_0_closure
+release 2.0 (35d543e), pair                  57      signoff  +0.963   0       +0.166   0     0      signoff_release_2_0_closure
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -55,7 +64,7 @@ whole runs counts both the router's markers and the kit's deck.
 
 ``signoff.csv`` holds the main figures of release 2.0's macro, its density
 configuration and the pair as the sign-off command wrote them with
-``--record`` in the whole run of the record ``signoff_release_2_0``, and the
+``--record`` in the whole run of the record ``signoff_release_2_0_closure``, and the
 rows of release 1.1's ECO from the run of ``signoff_release_1_1``, whose
 configuration has left the head. The record check compares later runs with
 it.

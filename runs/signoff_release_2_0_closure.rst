@@ -134,3 +134,13 @@ Hand-off
 
 ``make handoff``: 16 files in ``build/handoff``, commit 9bd394955437
 (clean), sign-off verdict PASS from the whole run's report.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a fresh clone of 9bd3949, with an empty ``build/`` and
+an empty ``HOME``, passed 7 of 7 steps in 1,712 s. The layout line took
+``make ci-flow`` 1,266 s, ``ci-equiv`` 191 s, ``ci-early`` 94 s and
+``ci-floorplan`` 160 s; beside it the function line took ``model-test`` 2 s,
+``reset-probe`` 244 s and ``ci-function`` 1,186 s at 4 jobs a level. CI of
+83e52a6's base had taken about 2,400 to 2,760 s with its steps in one line.

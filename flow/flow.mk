@@ -61,7 +61,7 @@ $(eval $(call inputs,$(MEP_PNR)/inputs/1_floorplan,$(MEP_NETLIST) $(MEP_SETUP) $
 $(MEP_PNR)/1_floorplan.odb: $(MEP_PNR)/inputs/1_floorplan
 	$(call mep_stage,1_floorplan,floorplan)
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/2_pdn,$(MEP_PNR)/1_floorplan.odb $(MEP_SETUP) $(MEP_FLOW)/pdn.tcl))
+$(eval $(call inputs,$(MEP_PNR)/inputs/2_pdn,$(MEP_PNR)/1_floorplan.odb $(MEP_SETUP) $(MEP_FLOW)/pdn.tcl $(MEP_FLOW)/grid.tcl))
 $(MEP_PNR)/2_pdn.odb: $(MEP_PNR)/inputs/2_pdn
 	$(call mep_stage,2_pdn,pdn)
 

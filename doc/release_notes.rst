@@ -60,7 +60,12 @@ reset tree check.
 * Open: the density configuration, SIGNOFF OPEN on TM2.c alone, and the
   pair, SIGNOFF OPEN on its two ``tool:`` port-budget items alone.
 * The project's own checks pass, ``make pair-flat-timing`` within 23 ps.
-* Below release 1.1: static IR drop, 0.09% against 0.05% (limit 2.0%).
+* Below release 1.1: static IR drop, 0.09% against 0.05% (limit 2.0%). The
+  VDD figure follows the ``decap_8`` fill cells, whose supply finger the drop
+  solver reads as a break in the rail, and the VSS figure (0.866 mV) a
+  cluster of clock buffers south of ring bank 2. Trials of Metal2 straps and
+  a fill without ``decap_8`` met 0.05% but lost setup slack (run record
+  Static drop of release 2.0).
 
 The hand-off set holds 16 files, the 15 of the table under Release 1.0 and
 ``addax_mep_spares.csv``, one row a spare cell with its group, master, place

@@ -1,0 +1,147 @@
+Static drop of release 2.0
+==========================
+
+Release 2.0 (commit 35d543e) is signed off with a static IR drop of 0.09%
+(1.08 mV on VDD, 0.866 mV on VSS, limit 2.0%), against release 1.1's 0.05%
+(0.63 mV). This record reads where the drop comes from, tries three ways to
+bring it back under 0.63 mV, and gives the reason none of them is taken yet.
+The release and the flow stay as they were: ``flow/mep/grid.tcl`` builds the
+same grid, and a rebuild with it gave ``3_place`` and ``4_cts`` databases
+identical to release 2.0's.
+
+Where the drop is
+-----------------
+
+Read from the sign-off command's ``ir`` folder of the release 2.0 run
+(``signoff/addax_mep/ir``, voltage and current files of both nets):
+
+* VDD: the worst node, 1.081 mV, is a stretch of the rail at y = 510.3 um
+  from x = 829 to 864 um, in the spine, between the via stacks at x = 815
+  and 875 um. Every cell on the stretch reads 1.081 mV, while the cells just
+  beside it read 0.36 mV (x = 822 um) and 0.57 mV (x = 870 um). The solver's
+  current file has no rail segment across x = 828.26 to 829.195 um: the
+  rail's current goes there through nodes at y = 511.342 um, inside a
+  ``sg13g2_decap_8`` fill cell. That span is the cell's widest VDD finger
+  (0.935 um wide, from the rail 2.5 um into the cell). A decap draws no
+  current, and its fingers only add metal beside the rail, which can't raise
+  the drop of a real rail.
+* VSS: the worst node, 0.866 mV, is the rail at y = 453.6 um from x = 257 to
+  272 um, just south of ring bank 2, between the VSS via stacks at x = 245 and
+  305 um. Four clock buffers stand there side by side
+  (``clkbuf_leaf_6_clk``, a ``buf_16``, ``clkbuf_6_16_0_clk``, a ``buf_8``,
+  and two ``buf_4``), so this one is a real concentration of current.
+
+Each via stack from a rail to a TopMetal1 strap has 10 cuts on each of Via1
+to Via4 (20 ohm a cut) and 4 on TopVia1 (4 ohm a cut), about 9 ohm in all, and
+carries the rail's current from 30 um on either side.
+
+Drop trials on the release's layout
+-----------------------------------
+
+``flow/mep/drop_trial.tcl`` (OpenROAD's ``analyze_power_grid``) reads the
+sign-off command's routed layout of release 2.0 (``layout/final.odb``),
+builds its supply grid again with ``flow/mep/grid.tcl``, sets each cell's
+power from that run's power table (``power/instances.tsv``, 102.34 mW) and
+solves one net over the TopMetal1 pins, with the kit's resistances. It gives
+figures and no verdict. Run with 2 threads, one net a run, as in::
+
+   LAYOUT=.../signoff/addax_mep/layout/final.odb \
+   POWER=.../signoff/addax_mep/power/instances.tsv \
+   NET=VSS STITCH=1.0 AS_FILL=sg13g2_decap_8 OUT=C.VSS.csv \
+   openroad -exit -no_init -threads 2 flow/mep/drop_trial.tcl
+
+Worst drop in mV:
+
+================================================= ======= =======
+variant                                           VDD     VSS
+================================================= ======= =======
+A. as built                                       1.080   0.866
+B. every ``decap_8`` swapped for ``fill_8``       0.616   0.876
+G. every ``decap_4`` swapped for ``fill_4``       1.080   not run
+C. B, and Metal2 straps of 1.0 um                 0.512   0.639
+D. Metal2 straps of 1.0 um, decaps as built       0.990   0.631
+E. B, and Metal2 straps of 2.0 um                 not run 0.625
+F. B, and Metal2 straps of 3.0 um                 not run 0.618
+================================================= ======= =======
+
+Run A reads what the sign-off command read (1.08 and 0.866 mV), so the
+trial solves the same network. Run B shows that the VDD figure follows the
+``decap_8`` cells (86,117 of them): without them VDD reads 0.616 mV, and VSS,
+where the clock buffers are, hardly moves. Swapping the ``decap_4`` cells
+alone (16,638, run G) leaves VDD at 1.08 mV, and straps alone (run D) take
+VDD only to 0.990 mV.
+
+The Metal2 straps (``stitch_columns`` in ``flow/mep/grid.tcl``) run under the
+middle of each TopMetal1 strap, over the rails of its net, and join the via
+stacks of one column, so that a rail that draws more than its neighbours
+shares their stacks. They end at banks, the keep-out and the core's edge, and
+leave out the row pairs where a fixed cell (a spare cell, the reset tree)
+lies under them, 108 on VDD and 104 on VSS. One of those gaps is
+``spare_2_1_flop``, which lies under the VSS column at x = 305 um on the very
+rail of the VSS hot spot.
+
+Layout trials
+-------------
+
+A cell whose pins lie under a Metal2 strap has no pin access, and the
+detailed placer's check refuses it (``Blocked layers check failed``). So the
+straps change placement wherever they go in. Three trials each took the
+straps and a row fill without ``decap_8`` (``fill_masters`` of
+``sg13g2_decap_4``, ``fill_2`` and ``fill_1``) through the flow at its usual
+4 threads, from release 2.0's synthesized netlist, in scratch clones. Their
+changes are kept as patches in ``runs/ir_drop_2_0/``:
+
+* ``route_stage_straps.patch``: straps at the start of the route stage, after
+  the tree. The placer then moved cells by 10.1 um on average (191 um at
+  most), and the wire length grew by 10%.
+* ``tree_stage_straps.patch``: straps at the start of the tree stage, after
+  placement, so that the tree is built on the moved cells (9.2 um on
+  average).
+* ``grid_stage_straps.patch``: straps in the grid stage, so that placement
+  never puts a cell under one. The spare groups leave a gap of whole sites
+  where they meet a strap, and ``make check-floorplan`` accepts that gap.
+
+Each was judged with ``signoff run signoff/addax_mep.toml --only
+slack,clocks,electrical`` (the route-stage trial with ``placement,grid`` as
+well) and, for two of them, ``--only power,ir``, and with ``make
+check-clock-tree``:
+
+===================== ============ ============ ============ ============ ================= ==========
+figure                release 1.1  release 2.0  route stage  tree stage   grid stage        limit
+===================== ============ ============ ============ ============ ================= ==========
+setup, slow           +0.705 ns    +0.730 ns    +0.616 ns    +0.663 ns    +0.658 ns         0
+hold, fast            +0.079 ns    +0.107 ns    +0.062 ns    +0.101 ns    +0.040 ns         0
+skew with SRAM pins   0.503 ns     0.545 ns     0.623 ns     0.559 ns     0.605 ns          0.6 ns
+insertion, slow       2.072 ns     1.993 ns     2.095 ns     2.153 ns     2.126 ns          3.0 ns
+slew, capacitance     pass         pass         pass         pass         pass
+static drop VDD       0.63 mV      1.08 mV      0.554 mV     0.655 mV     not run
+static drop VSS                    0.866 mV     0.632 mV     0.596 mV     not run
+power, workload       104.0 mW     102.3 mW     104.5 mW     104.8 mW     not run
+===================== ============ ============ ============ ============ ================= ==========
+
+Release 1.1's drop is its worst rail only. Both trials that were solved lower the drop to
+about 0.05%, and every trial loses setup slack, from +0.730 ns to between
++0.616 and +0.663 ns. The route-stage and grid-stage trials also break the 0.6 ns
+limit on skew with the SRAM pins, which ``make check-clock-tree`` judges,
+and the grid-stage trial loses hold as well. In the tree-stage trial the
+worst setup paths are bank reads into their read registers (profile bank 0
+at +0.663 ns, history bank 1 at +0.664 ns): the tree clocks profile bank 0 at
+1.845 ns, against 1.45 to 1.52 ns for the banks of release 2.0, so the read
+register (1.99 ns) gains only 0.15 ns on it. The tree builder bounds skew
+among registers only, so where it puts the banks' clock pins follows from
+placement, and each of these changes moved them.
+
+Not taken, and what is left
+---------------------------
+
+None of the trials keeps every release 1.1 figure: each trades the drop for
+setup, and two of them for skew. The release stays at 35d543e and the flow
+builds no straps. What would close the item is a tree that clocks each bank
+a set time ahead of its read registers, built and judged with the straps of
+the tree-stage trial, then a whole sign-off.
+
+Not measured in the trials: DRC, LVS, antennas, the density configuration
+(the fill without ``decap_8`` lowers Activ from its 39.01%), the pair, and
+the function checks. A first grid-stage trial, built at 8 threads and so not
+comparable with the others, also failed the slew limit on three address pins
+of ring bank 2 (0.652 ns against 0.595 ns); its patch is not kept.

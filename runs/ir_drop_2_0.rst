@@ -85,7 +85,7 @@ Layout trials
 
 A cell whose pins lie under a Metal2 strap has no pin access, and the
 detailed placer's check refuses it (``Blocked layers check failed``). So the
-straps change placement wherever they go in. Three trials each took the
+straps change placement wherever they go in. Four trials each took the
 straps and a row fill without ``decap_8`` (``fill_masters`` of
 ``sg13g2_decap_4``, ``fill_2`` and ``fill_1``) through the flow at its usual
 4 threads, from release 2.0's synthesized netlist, in scratch clones. Their
@@ -100,45 +100,61 @@ changes are kept as patches in ``runs/ir_drop_2_0/``:
 * ``grid_stage_straps.patch``: straps in the grid stage, so that placement
   never puts a cell under one. The spare groups leave a gap of whole sites
   where they meet a strap, and ``make check-floorplan`` accepts that gap.
+* ``tree_stage_straps_bank_lead.patch``: as the tree-stage trial, and the
+  tree stage sets a clock latency of -0.35 ns on the sixteen bank clock pins,
+  which the router's hook then has the tree build as skew, so that every
+  bank is clocked a set time ahead of the registers. The trial ran with that
+  option added in the tree stage itself; the patch takes it from the hook,
+  as the project keeps such options.
 
 Each was judged with ``signoff run signoff/addax_mep.toml --only
 slack,clocks,electrical`` (the route-stage trial with ``placement,grid`` as
-well) and, for two of them, ``--only power,ir``, and with ``make
-check-clock-tree``:
+well), with ``--only power,ir`` for three of them, and with ``make
+check-clock-tree``. Setup at slow and hold at fast in ns, skew with the SRAM
+pins and insertion at slow in ns, drop in mV, power in mW:
 
-===================== ============ ============ ============ ============ ================= ==========
-figure                release 1.1  release 2.0  route stage  tree stage   grid stage        limit
-===================== ============ ============ ============ ============ ================= ==========
-setup, slow           +0.705 ns    +0.730 ns    +0.616 ns    +0.663 ns    +0.658 ns         0
-hold, fast            +0.079 ns    +0.107 ns    +0.062 ns    +0.101 ns    +0.040 ns         0
-skew with SRAM pins   0.503 ns     0.545 ns     0.623 ns     0.559 ns     0.605 ns          0.6 ns
-insertion, slow       2.072 ns     1.993 ns     2.095 ns     2.153 ns     2.126 ns          3.0 ns
-slew, capacitance     pass         pass         pass         pass         pass
-static drop VDD       0.63 mV      1.08 mV      0.554 mV     0.655 mV     not run
-static drop VSS                    0.866 mV     0.632 mV     0.596 mV     not run
-power, workload       104.0 mW     102.3 mW     104.5 mW     104.8 mW     not run
-===================== ============ ============ ============ ============ ================= ==========
+========================= ======= ======= ======= ========= ======= ======= ======
+build                     setup   hold    skew    insertion VDD     VSS     power
+========================= ======= ======= ======= ========= ======= ======= ======
+release 1.1               +0.705  +0.079  0.503   2.072     0.63    n/a     104.0
+release 2.0 (35d543e)     +0.730  +0.107  0.545   1.993     1.08    0.866   102.3
+route stage               +0.616  +0.062  0.623   2.095     0.554   0.632   104.5
+tree stage                +0.663  +0.101  0.559   2.153     0.655   0.596   104.8
+grid stage                +0.658  +0.040  0.605   2.126     not run not run
+tree stage, bank lead     +0.576  +0.102  0.579   2.189     0.564   0.604   106.3
+limit                     0       0       0.6     3.0       24      24
+========================= ======= ======= ======= ========= ======= ======= ======
 
-Release 1.1's drop is its worst rail only. Both trials that were solved lower the drop to
-about 0.05%, and every trial loses setup slack, from +0.730 ns to between
-+0.616 and +0.663 ns. The route-stage and grid-stage trials also break the 0.6 ns
-limit on skew with the SRAM pins, which ``make check-clock-tree`` judges,
-and the grid-stage trial loses hold as well. In the tree-stage trial the
-worst setup paths are bank reads into their read registers (profile bank 0
-at +0.663 ns, history bank 1 at +0.664 ns): the tree clocks profile bank 0 at
-1.845 ns, against 1.45 to 1.52 ns for the banks of release 2.0, so the read
-register (1.99 ns) gains only 0.15 ns on it. The tree builder bounds skew
-among registers only, so where it puts the banks' clock pins follows from
-placement, and each of these changes moved them.
+Release 1.1's drop is that of its worst rail, and the limit is 2.0% of
+1.2 V. Slew and capacitance passed in every trial. The three trials whose drop
+was solved come to about 0.05%, and every trial loses setup slack, from +0.730
+ns to between +0.576 and +0.663 ns. The route-stage and grid-stage trials
+also break the 0.6 ns limit on skew with the SRAM pins, which ``make
+check-clock-tree`` judges, and the grid-stage trial loses hold as well.
+
+In the tree-stage trial the worst setup paths are bank reads into their read
+registers (profile bank 0 at +0.663 ns, history bank 1 at +0.664 ns): the
+tree clocks profile bank 0 at 1.845 ns, against 1.45 to 1.52 ns for the
+banks of release 2.0, so the read register (1.99 ns) gains only 0.15 ns on
+it. The tree builder bounds skew among registers only, so where it puts the
+banks' clock pins follows from placement, and each of these changes moved
+them. The bank lead trial answers that: its banks arrive at 1.610 to 1.744
+ns, against 2.189 ns at the latest register, and no bank read is worse than
++0.704 ns. Its worst setup paths are then the input ``tb_pps_in`` into
+``u_timebase.seconds[7]`` (+0.576 ns) and the pursuit's multiplier
+(``u_pursuit.state[3]`` to ``u_multiplier_q.top_product[30]``, +0.624 ns),
+which the earlier builds had not put at the top.
 
 Not taken, and what is left
 ---------------------------
 
 None of the trials keeps every release 1.1 figure: each trades the drop for
-setup, and two of them for skew. The release stays at 35d543e and the flow
-builds no straps. What would close the item is a tree that clocks each bank
-a set time ahead of its read registers, built and judged with the straps of
-the tree-stage trial, then a whole sign-off.
+setup, and two of them for skew as well. The release stays at 35d543e and
+the flow builds no straps. What is left to close the item: the bank lead
+trial's tree, with the input path into the timebase's seconds and the
+pursuit's multiplier brought back above +0.705 ns, then a whole sign-off,
+with the density configuration, since the fill without ``decap_8`` lowers
+Activ.
 
 Not measured in the trials: DRC, LVS, antennas, the density configuration
 (the fill without ``decap_8`` lowers Activ from its 39.01%), the pair, and

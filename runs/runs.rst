@@ -55,6 +55,7 @@ release 2.0 (35d543e), pair                  57      signoff  +0.963   0       +
 straps at the route stage, no decap_8        57      signoff  +0.616   0       +0.062   0     n/a    ir_drop_2_0
 straps at the tree stage, no decap_8         57      signoff  +0.663   0       +0.101   0     n/a    ir_drop_2_0
 straps at the grid stage, no decap_8         57      signoff  +0.658   0       +0.040   0     n/a    ir_drop_2_0
+straps at the tree stage, banks 0.35 ns lead 57      signoff  +0.576   0       +0.102   0     n/a    ir_drop_2_0
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.

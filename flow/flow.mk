@@ -69,7 +69,7 @@ $(eval $(call inputs,$(MEP_PNR)/inputs/3_place,$(MEP_PNR)/2_pdn.odb $(MEP_SETUP)
 $(MEP_PNR)/3_place.odb: $(MEP_PNR)/inputs/3_place
 	$(call mep_stage,3_place,place)
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/4_cts,$(MEP_PNR)/3_place.odb $(MEP_SETUP) $(MEP_FLOW)/cts.tcl))
+$(eval $(call inputs,$(MEP_PNR)/inputs/4_cts,$(MEP_PNR)/3_place.odb $(MEP_SETUP) $(MEP_FLOW)/cts.tcl $(MEP_FLOW)/grid.tcl))
 $(MEP_PNR)/4_cts.odb: $(MEP_PNR)/inputs/4_cts
 	$(call mep_stage,4_cts,cts)
 

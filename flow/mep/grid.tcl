@@ -1,9 +1,10 @@
 # The macro's supply grid, shared by the grid stage and the drop trial
 # (flow/mep/drop_trial.tcl), so that a trial solves the grid that the flow
 # builds. supply_grid's stitch_width is the width in um of Metal2 straps
-# under the TopMetal1 straps, 0 for none; the grid stage builds none. The
-# straps were tried in three places of the flow (run record "Static drop of
-# release 2.0"), and the patches of those trials call stitch_columns.
+# under the TopMetal1 straps, 0 for none; the grid stage builds none, and the
+# tree stage adds them with stitch_columns after placement. The straps were
+# tried in three places of the flow (run record "Static drop of release
+# 2.0"), whose patches are kept with it.
 
 # Metal2 straps under each TopMetal1 strap join the via stacks of one column,
 # so that a row pair that draws more than its neighbours shares their stacks.

@@ -13,8 +13,11 @@ global_route -congestion_report_file $results/reports/5_congestion.rpt -verbose
 # capacitance are repaired again on global-route parasitics with a margin
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-# sign-off read 0.1 to 0.2 ns more setup slack than global route did
-repair_timing -setup -setup_margin 0.6
+# sign-off read 0.1 to 0.2 ns more setup slack than global route did on
+# most paths, but 0.08 to 0.13 ns less on long input wires and weak drivers
+# of heavy nets (run record "Static drop of release 2.0"), so the margin
+# covers the release 1.1 figure of +0.705 ns plus that shortfall
+repair_timing -setup -setup_margin 0.85
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -46,8 +46,11 @@ foreach corner $corners {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllrq_1}
 
 # row fill of the base and the ECO: fill_8 and fill_4 are left out, so that
-# every gap of four sites or more takes a decap, which has more Activ
-set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# every gap of four sites or more takes a decap, which has more Activ.
+# decap_8 is left out too: the static drop solver models its wide supply
+# finger across the rail as a break in the rail (run record "Static drop
+# of release 2.0")
+set fill_masters {sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 proc flow_hook {name} {
   if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {

@@ -529,7 +529,8 @@ foreach inst [$block getInsts] {
       set source [driver $net]
       if {$source eq "" || [string match *dbBTerm $source]} break
       set buffer [$source getInst]
-      if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} break
+      # buffers, inverters and the delay cells that hold repair puts in
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$buffer getMaster] getName]]} break
       set net [[$buffer findITerm A] getNet]
     }
     if {$source ne $scan_enable} {

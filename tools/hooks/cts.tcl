@@ -7,7 +7,7 @@ lappend ::cts_options -max_skew 0.5
 lappend ::cts_options -max_slew 0.15
 
 # Where the tree stage sets clock latencies on pins (::pin_latencies_built,
-# as the trial of the banks' clock lead does), the tree builds them as skew.
+# as it does for the banks' clock lead), the tree builds them as skew.
 if {[info exists ::pin_latencies_built] && $::pin_latencies_built} {
   lappend ::cts_options -latency_as_skew
 }

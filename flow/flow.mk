@@ -73,7 +73,7 @@ $(eval $(call inputs,$(MEP_PNR)/inputs/4_cts,$(MEP_PNR)/3_place.odb $(MEP_SETUP)
 $(MEP_PNR)/4_cts.odb: $(MEP_PNR)/inputs/4_cts
 	$(call mep_stage,4_cts,cts)
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/5_route,$(MEP_PNR)/4_cts.odb $(MEP_SETUP) $(MEP_FLOW)/route.tcl))
+$(eval $(call inputs,$(MEP_PNR)/inputs/5_route,$(MEP_PNR)/4_cts.odb $(MEP_SETUP) $(MEP_FLOW)/route.tcl $(MEP_FLOW)/lockup_clock.tcl))
 $(MEP_PNR)/5_route.odb: $(MEP_PNR)/inputs/5_route
 	$(call mep_stage,5_route,route)
 

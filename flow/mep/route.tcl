@@ -27,6 +27,20 @@ filler_placement $fill_masters
 global_connect
 detailed_route -output_drc $results/reports/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# the lockup latches of clk move up their clock branch (lockup_clock.tcl),
+# and the nets that they leave and join are routed again
+source [file dirname [info script]]/lockup_clock.tcl
+global_route -start_incremental
+set lockup_nets [lockup_clocks]
+foreach net $lockup_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results/reports/5_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 check_antennas -report_file $results/reports/5_antennas.rpt
 
 flow_hook route

@@ -1,34 +1,34 @@
 name,figure,value
 addax_mep,bench_passthrough_cycles,3
 addax_mep,bench_segment_cycles,7488
-addax_mep,cell_area_um2,2.10204e+06
+addax_mep,cell_area_um2,2.12839e+06
 addax_mep,core_area_um2,5.4749e+06
 addax_mep,die_area_um2,5.67642e+06
 addax_mep,excepted_endpoints,681
 addax_mep,exceptions,12
-addax_mep,hold_slack_ns,0.106836
+addax_mep,hold_slack_ns,0.093952
 addax_mep,max_delays_ns,8
 addax_mep,period_ns,8
-addax_mep,power_mw,102.336
-addax_mep,setup_slack_ns,0.730032
+addax_mep,power_mw,106.4
+addax_mep,setup_slack_ns,0.711942
 addax_mep,synth_cells,97782
 addax_mep,timed_endpoints,77993
-addax_mep,wire_length_um,6.17364e+06
+addax_mep,wire_length_um,6.68191e+06
 addax_mep_density,bench_passthrough_cycles,3
 addax_mep_density,bench_segment_cycles,7488
-addax_mep_density,cell_area_um2,2.10204e+06
+addax_mep_density,cell_area_um2,2.12839e+06
 addax_mep_density,core_area_um2,5.4749e+06
 addax_mep_density,die_area_um2,5.67642e+06
 addax_mep_density,excepted_endpoints,681
 addax_mep_density,exceptions,12
-addax_mep_density,hold_slack_ns,0.106836
+addax_mep_density,hold_slack_ns,0.093952
 addax_mep_density,max_delays_ns,8
 addax_mep_density,period_ns,8
-addax_mep_density,power_mw,102.336
-addax_mep_density,setup_slack_ns,0.730032
+addax_mep_density,power_mw,106.4
+addax_mep_density,setup_slack_ns,0.711942
 addax_mep_density,synth_cells,97782
 addax_mep_density,timed_endpoints,77993
-addax_mep_density,wire_length_um,6.17364e+06
+addax_mep_density,wire_length_um,6.68191e+06
 addax_mep_eco,bench_passthrough_cycles,3
 addax_mep_eco,bench_segment_cycles,7488
 addax_mep_eco,cell_area_um2,2.08375e+06
@@ -45,16 +45,16 @@ addax_mep_eco,synth_cells,97657
 addax_mep_eco,timed_endpoints,77965
 addax_mep_eco,wire_length_um,6.07009e+06
 addax_pair,bench_pair_passthrough_cycles,6
-addax_pair,cell_area_um2,6544.54
+addax_pair,cell_area_um2,6245.16
 addax_pair,core_area_um2,1.18648e+07
 addax_pair,die_area_um2,1.19114e+07
 addax_pair,excepted_endpoints,8
 addax_pair,exceptions,7
-addax_pair,hold_slack_ns,0.165704
-addax_pair,max_delays_ns,13.1387
+addax_pair,hold_slack_ns,0.168729
+addax_pair,max_delays_ns,12.9099
 addax_pair,period_ns,8
-addax_pair,power_mw,205.011
-addax_pair,setup_slack_ns,0.962507
+addax_pair,power_mw,213.111
+addax_pair,setup_slack_ns,0.932381
 addax_pair,synth_cells,0
 addax_pair,timed_endpoints,828
-addax_pair,wire_length_um,27750.7
+addax_pair,wire_length_um,27506.6

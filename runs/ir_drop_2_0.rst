@@ -1,13 +1,11 @@
 Static drop of release 2.0
 ==========================
 
-Release 2.0 (commit 35d543e) is signed off with a static IR drop of 0.09%
-(1.08 mV on VDD, 0.866 mV on VSS, limit 2.0%), against release 1.1's 0.05%
-(0.63 mV). This record reads where the drop comes from, tries three ways to
-bring it back under 0.63 mV, and gives the reason none of them is taken yet.
-The release and the flow stay as they were: ``flow/mep/grid.tcl`` builds the
-same grid, and a rebuild with it gave ``3_place`` and ``4_cts`` databases
-identical to release 2.0's.
+The first signed-off build of release 2.0, commit 35d543e, has a static IR
+drop of 0.09% (1.08 mV on VDD, 0.866 mV on VSS, limit 2.0%), against release
+1.1's 0.05% (0.63 mV). This record reads where the drop comes from, tries
+four layouts that bring it back under 0.63 mV, and gives the one that the
+flow takes.
 
 Where the drop is
 -----------------
@@ -145,18 +143,87 @@ ns, against 2.189 ns at the latest register, and no bank read is worse than
 (``u_pursuit.state[3]`` to ``u_multiplier_q.top_product[30]``, +0.624 ns),
 which the earlier builds had not put at the top.
 
-Not taken, and what is left
----------------------------
+Taken into the flow
+-------------------
 
-None of the trials keeps every release 1.1 figure: each trades the drop for
-setup, and two of them for skew as well. The release stays at 35d543e and
-the flow builds no straps. What is left to close the item: the bank lead
-trial's tree, with the input path into the timebase's seconds and the
-pursuit's multiplier brought back above +0.705 ns, then a whole sign-off,
-with the density configuration, since the fill without ``decap_8`` lowers
-Activ.
+The bank lead trial is taken, with one change at the route stage. Its two
+paths under +0.705 ns had been read better by the flow's global-route
+timing than by the sign-off command: the flow's repair, at a margin of 0.6
+ns, saw no path under +0.702 ns, while sign-off read the pps input at
++0.576 ns and the multiplier at +0.624 ns. The pps input crosses the core
+from the west edge to the timebase through about 1.0 ns of inverters on
+long wires, and the multiplier path has an ``a21oi_1`` and an ``inv_1``
+each driving 7 to 8 loads with 0.28 to 0.65 ns of slew. The route stage's
+setup margin is therefore 0.85 ns, release 1.1's +0.705 ns plus the 0.13 ns
+shortfall, so that the repair sizes and buffers every path that global route
+puts under it. The repair then resized 3,479 cells and put in 360 buffers,
+for 0.1% of area; the bank reads, whose 6.9 ns access time no repair
+shortens, stay where they were.
 
-Not measured in the trials: DRC, LVS, antennas, the density configuration
+Commit 8df1ddf carries it: ``stitch_columns 1.0`` and the bank lead in the
+tree stage, the fill masters without ``decap_8`` in ``flow/mep/setup.tcl``,
+and the margin in the route stage. A scratch clone of a305450 with those
+changes, built at 4 threads from the release's placement (the tree and route
+stages redone), was judged with ``signoff run signoff/addax_mep.toml --only
+slack,clocks,electrical`` and ``--only power,ir``, ``make check-floorplan
+check-clock-tree check-reset-tree`` and ``make density-map``:
+
+=============================== ============ ============ =============
+figure                          release 1.1  35d543e      scratch build
+=============================== ============ ============ =============
+setup, func, slow               +0.705       +0.730       +0.712
+hold, func, fast                +0.079       +0.107       +0.094
+skew with the SRAM pins, slow   0.503        0.545        0.560
+insertion, slow                 2.072        1.993        2.165
+static drop, VDD / VSS (mV)     0.63         1.08 / 0.866 0.567 / 0.607
+power, workload (mW)            104.0        102.3        106.4
+Activ, global (density map)     32.4%        39.01%       38.55%
+=============================== ============ ============ =============
+
+Its worst setup path is now a ring bank read (bank 5, ``b_rdata[26]``,
++0.712 ns); the pps input into ``u_timebase.seconds[7]`` reads +0.760 ns
+and the multiplier's ``top_product[30]`` +1.034 ns, and slew, capacitance
+and fanout pass. Power rose by 4.1 mW against 35d543e, from the deeper
+clock tree (the latest register at 2.165 ns) and the repair's upsizing.
+``make check-floorplan`` failed this build once: hold repair had put a
+``dlygate4sd3_1`` into the ``scan_en`` tree ahead of three clock gates,
+which the walk from a clock gate's SCE back to ``scan_en`` did not pass;
+commit 315a461 lets it pass the delay cells, as the scan chain walk already
+did, and the check then passed.
+
+The same build read shift setup at slow of +7.250 ns, against release 1.1's
++7.403 ns and 35d543e's +7.479 ns. That path runs from ``scan_lockup_4_0``,
+the lockup latch that takes chain 4 from clk into axi_clk, to
+``u_axi.s_axi_bresp[0]``. The latch opens on the falling edge of clk, so the
+slack is half the 20 ns shift period less the latch's clock latency over
+axi_clk's, and the tree clocked the latch from the deepest leaf of the
+tracker's gated branch, at 2.215 ns. A first fix gave the latch the banks'
+0.35 ns lead in the tree stage; that tree put ring banks 1 and 3 later, and
+the route stage's own timing read their reads at +0.61 ns, so it was
+dropped. Commit 8e1256f instead has the route stage, after detailed routing,
+move each lockup latch of clk up its branch to the highest clock buffer
+whose output still arrives no earlier than the earliest bank clock pin
+(``flow/mep/lockup_clock.tcl``), and route only its two clock nets again.
+The latch moved from ``clknet_leaf_418__000657_`` (2.269 ns in the route
+stage's timing) to ``clknet_2_3_0__000657_``, above a floor of 1.749 ns, and
+the DEF differs from the build before only in those two nets. The sign-off
+subset then read:
+
+=============================== ============= =============
+figure                          before        lockup moved
+=============================== ============= =============
+setup, func, slow               +0.712        +0.712
+hold, func, fast                +0.094        +0.094
+setup, shift, slow              +7.250        +7.641
+skew with the SRAM pins, slow   0.560         0.563
+insertion, slow                 2.165         2.168
+=============================== ============= =============
+
+Its drop and power were not solved again, since no cell moved. The whole
+sign-off of the release is in the run record Release 2.0: whole sign-off of
+the static drop closure.
+
+Not measured in the four layout trials: DRC, LVS, antennas, the density configuration
 (the fill without ``decap_8`` lowers Activ from its 39.01%), the pair, and
 the function checks. A first grid-stage trial, built at 8 threads and so not
 comparable with the others, also failed the slew limit on three address pins

@@ -56,6 +56,13 @@ straps at the route stage, no decap_8        57      signoff  +0.616   0       +
 straps at the tree stage, no decap_8         57      signoff  +0.663   0       +0.101   0     n/a    ir_drop_2_0
 straps at the grid stage, no decap_8         57      signoff  +0.658   0       +0.040   0     n/a    ir_drop_2_0
 straps at the tree stage, banks 0.35 ns lead 57      signoff  +0.576   0       +0.102   0     n/a    ir_drop_2_0
+bank lead, global route margin 0.85          57      signoff  +0.712   0       +0.094   0     n/a    ir_drop_2_0
+as above, lockup latch lead in the tree      57      route    +0.61 r  0       +0.12 r  0     n/a    ir_drop_2_0
+as above, lockup latch moved after routing   57      signoff  +0.712   0       +0.094   0     n/a    ir_drop_2_0
+release 2.0 (8e1256f), macro, fresh clone    57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_0_drop
+release 2.0 (8e1256f), macro, release bars   57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_0_drop
+release 2.0 (8e1256f), density               57      signoff  +0.712   0       +0.094   0     TM2.c  signoff_release_2_0_drop
+release 2.0 (8e1256f), pair                  57      signoff  +0.932   0       +0.169   0     0      signoff_release_2_0_drop
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -68,7 +75,7 @@ whole runs counts both the router's markers and the kit's deck.
 
 ``signoff.csv`` holds the main figures of release 2.0's macro, its density
 configuration and the pair as the sign-off command wrote them with
-``--record`` in the whole run of the record ``signoff_release_2_0_closure``, and the
+``--record`` in the whole run of the record ``signoff_release_2_0_drop``, and the
 rows of release 1.1's ECO from the run of ``signoff_release_1_1``, whose
 configuration has left the head. The record check compares later runs with
 it.

@@ -291,7 +291,7 @@ began, and corrected.
        base's views. The ECO stage stays generic and takes its patch on the
        command line. Release 1.1 stays buildable from its commit.
      - CI on the first 2.0 commit, the whole sign-off on a fresh clone
-     - passes: the whole sign-off of 35d543e on a fresh clone, and CI on a
+     - passes: the whole sign-off of 8e1256f on a fresh clone, and CI on a
        fresh clone
    * - Plan review 13, spare-cell figures. A group is thirteen cells and
        41.8 um of row (158 um2), not eleven cells.

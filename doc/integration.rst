@@ -56,8 +56,8 @@ pair's grid does with 6 um straps at a 60 um pitch.
 Static IR drop adds across the levels, so the 3% per rail allowed at the
 macro's cells is shared out. The macro holds 2.0% per rail, and the chip's
 grid down to the TopMetal1 pins must hold 1.0%. The macro's sign-off found
-0.09% (1.08 mV) at 102.3 mW, and the pair's 0.03% with both copies drawing
-205.0 mW (run record Release 2.0: whole sign-off after timing closure).
+0.05% (0.607 mV) at 106.4 mW (run record Release 2.0: whole sign-off of the
+static drop closure), and the pair's 0.03% with both copies drawing 213.1 mW.
 
 Clock
 -----
@@ -65,9 +65,10 @@ Clock
 ``clk`` enters on Metal2 at the centre of the north edge and runs down the
 spine to a tree that reaches every register and the sixteen SRAM clock pins.
 ``axi_clk`` enters on the north edge within the spine. At the slow corner the
-insertion delay of ``clk`` is 1.993 ns against a limit of 3.0 ns, and the
-skew 0.545 ns against 0.6 ns, the SRAM clock pins included, which are the
-earliest sinks (run record Release 2.0: whole sign-off after timing closure, clock tree check).
+insertion delay of ``clk`` is 2.168 ns against a limit of 3.0 ns, and the
+skew 0.563 ns against 0.6 ns, the SRAM clock pins included, which are the
+earliest sinks: they are built 0.35 ns ahead of the registers (run record
+Release 2.0: whole sign-off of the static drop closure, clock tree check).
 
 A Liberty model states the earliest and the latest register of each clock,
 while the macro's port budgets count from the mean arrival at its registers.
@@ -77,8 +78,8 @@ The views therefore write that mean beside each model, in
 clock, with the clock's name and its mean arrival in ns from the clock pin.
 Two more lines, after a second comment line, give for each clock the early
 arrival that a reset input's arc in the model takes off its recovery check,
-which is that of the synchronizer that binds the arc (``reset clk 1.7048``
-against a mean of 1.8486 ns at slow in release 2.0). The mean is taken with a 0.06 ns
+which is that of the synchronizer that binds the arc (``reset clk 1.9231``
+against a mean of 2.0297 ns at slow in release 2.0). The mean is taken with a 0.06 ns
 transition at the clock pins, the
 transition that the pair's tree gives them (0.053 to 0.056 ns, run record
 Bank clock buffers, slew repair at global route, pair wires and mean
@@ -112,8 +113,8 @@ copy's tree up to the synchronizer. The pair does so for its 7.6 ns bound.
 The chain and timebase budgets of two abutted copies
 add to one period of ``clk``, so any skew between the ``clk`` pins of
 neighbouring copies falls into those paths. Between the two copies of the
-pair these paths keep 3.42 ns of setup at the slow corner and 0.56 ns of hold
-at the fast corner in flat timing (run record Release 2.0: whole sign-off after timing closure).
+pair these paths keep 3.58 ns of setup at the slow corner and 0.59 ns of hold
+at the fast corner in flat timing (run record Release 2.0: whole sign-off of the static drop closure).
 
 A top counts each port budget of a copy from that copy's clock pin plus the
 mean arrival ``m`` that the ``.clocks`` file of its corner gives, derated as
@@ -207,7 +208,7 @@ Scan
 
 Each copy has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
 of 2,322 and 2,323 flip-flops, 18,583 in all, the eight distribution
-registers of the core reset among them (run record Release 2.0: whole sign-off after timing closure). The chains are stitched by location inside the
+registers of the core reset among them (run record Release 2.0: whole sign-off of the static drop closure). The chains are stitched by location inside the
 macro. A chain stays in one clock domain or changes domain only through a
 lockup latch, and no chain ends on the first stage of a synchronizer. The
 114 spare flip-flops are in no chain.
@@ -215,8 +216,8 @@ lockup latch, and no chain ends on the first stage of a synchronizer. The
 In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
 ``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
-against ``clk``, and the macro's shift mode has 7.479 ns of setup slack at the
-slow corner (run record Release 2.0: whole sign-off after timing closure).
+against ``clk``, and the macro's shift mode has 7.641 ns of setup slack at the
+slow corner (run record Release 2.0: whole sign-off of the static drop closure).
 The SRAMs are in no chain and are held idle while ``scan_en`` is 1, and
 clock gates take ``scan_en`` on their test enable. The shift
 constraints of the hand-off hold these settings.
@@ -307,9 +308,9 @@ spare list       ``addax_mep_spares.csv``, one row a spare cell: group, instance
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and
 fails beyond the 50 ps that a model may stray at each port. The worst port
-is 13 ps off, at ``chain_in_data[22]`` setup at the slow corner. The pair's
-flat timing agrees with its timing through the models within 23 ps in every
-group of paths, the reset inputs included (run record Release 2.0: whole sign-off after timing closure). The pair level closes
+is 13 ps off, at ``chain_in_data[12]`` setup at the slow corner. The pair's
+flat timing agrees with its timing through the models within 21 ps in every
+group of paths, the reset inputs included (run record Release 2.0: whole sign-off of the static drop closure). The pair level closes
 timing from these models.
 
 The models leave out the following.

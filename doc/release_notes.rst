@@ -8,7 +8,7 @@ their commits.
 Release 2.0
 -----------
 
-Release 2.0 of ``addax_mep`` is commit 35d543e, a new base for the chip's
+Release 2.0 of ``addax_mep`` is commit 8e1256f, a new base for the chip's
 tape-out, built from synthesis on with release 1.1's outline, pins, macro
 places, clock plan, port budgets and limits. It changes the following.
 
@@ -40,32 +40,41 @@ places, clock plan, port budgets and limits. It changes the following.
 * The views give the clock arrival that each reset input's arc takes off,
   and the pair cuts its reset bound by it (Addax-MEP integration, Port
   timing).
+* Metal2 straps under the TopMetal1 columns join each column's via stacks,
+  and the rows are filled without ``decap_8``, whose supply finger the drop
+  solver reads as a break in the rail. The banks' clock pins are built
+  0.35 ns ahead of the registers, global route's repair keeps 0.85 ns of
+  setup slack in hand, and the lockup latch of clk into axi_clk takes its
+  clock from higher up its branch after routing (run record Static drop of
+  release 2.0).
 
-An earlier build of 2.0, commit 83e52a6, without the last two changes, was
-signed off too (run record Release 2.0: whole sign-off from a fresh clone),
-but its setup (+0.583 ns), hold (+0.034 ns) and shift setup (+7.157 ns) lay
-below release 1.1's, and ``make pair-flat-timing`` found its models
-0.184 ns pessimistic on the reset input. 35d543e supersedes it.
+Two earlier builds of 2.0 were signed off too and are superseded by
+8e1256f. Commit 83e52a6, without the last three changes (run record Release
+2.0: whole sign-off from a fresh clone), had setup (+0.583 ns), hold (+0.034
+ns) and shift setup (+7.157 ns) below release 1.1's, and ``make
+pair-flat-timing`` found its models 0.184 ns pessimistic on the reset input.
+Commit 35d543e, without the last change (run record Release 2.0: whole
+sign-off after timing closure), had a static drop of 0.09% (1.08 mV) against
+release 1.1's 0.05%.
 
 Release 2.0's figures come from the whole sign-off on a fresh clone of
-35d543e (run record Release 2.0: whole sign-off after timing closure), then
-``make handoff`` and ``signoff run signoff/addax_mep.toml --release`` in the
-same clone at commit 9bd3949, which adds only records and a self-test of the
-reset tree check.
+8e1256f (run record Release 2.0: whole sign-off of the static drop closure),
+then ``signoff run signoff/addax_mep.toml --release`` and ``make handoff``
+in the same clone, the hand-off at commit c4ee50f, which adds only the
+renewed ``runs/signoff.csv``.
 
 * Signed off: the macro, SIGNOFF PASS in the whole run (29 passed) and
-  SIGNOFF PASS at the release bars (30 passed, record 17 of 17). Setup
-  +0.730 ns, hold +0.107 ns at fast and shift setup +7.479 ns, each above
-  release 1.1's figure.
-* Open: the density configuration, SIGNOFF OPEN on TM2.c alone, and the
-  pair, SIGNOFF OPEN on its two ``tool:`` port-budget items alone.
-* The project's own checks pass, ``make pair-flat-timing`` within 23 ps.
-* Below release 1.1: static IR drop, 0.09% against 0.05% (limit 2.0%). The
-  VDD figure follows the ``decap_8`` fill cells, whose supply finger the drop
-  solver reads as a break in the rail, and the VSS figure (0.866 mV) a
-  cluster of clock buffers south of ring bank 2. Trials of Metal2 straps and
-  a fill without ``decap_8`` met 0.05% but lost setup slack (run record
-  Static drop of release 2.0).
+  SIGNOFF PASS at the release bars (30 passed, record 17 of 17). Setup +0.712 ns, hold
+  +0.094 ns at fast, shift setup +7.641 ns and static drop 0.05%, each at
+  or above release 1.1's figure.
+* Open: the density configuration, SIGNOFF OPEN on TM2.c alone (Activ
+  38.57%), and the pair, SIGNOFF OPEN on its two ``tool:`` port-budget items
+  alone.
+* The project's own checks pass, ``make pair-flat-timing`` within 21 ps.
+* Changed against 35d543e without a limit: power 106.4 mW (102.3), the
+  pair's setup +0.932 ns (+0.963, release 1.1 +0.959), and the lockup latch
+  of chain 4 has the macro's worst clock slew, 105 ps at typical (limit
+  150 ps).
 
 The hand-off set holds 16 files, the 15 of the table under Release 1.0 and
 ``addax_mep_spares.csv``, one row a spare cell with its group, master, place

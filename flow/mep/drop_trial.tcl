@@ -8,7 +8,8 @@
 #   POWER    tab-separated table with a header line, the instance in the
 #            first column and its watts in the last
 #   NET      VDD or VSS
-#   STITCH   width in um of the Metal2 straps of flow/mep/grid.tcl, 0 for none
+#   STITCH   width in um of the Metal2 straps of flow/mep/grid.tcl, 0 for none;
+#            the tree stage builds them 1.0 um wide
 #   AS_FILL  decap masters swapped for the fill cell of the same size, or empty
 #   OUT      voltage file (csv) that the solver writes
 foreach name {LAYOUT POWER NET STITCH AS_FILL OUT} {

@@ -80,10 +80,13 @@ $(MEP_PNR)/5_route.odb: $(MEP_PNR)/inputs/5_route
 # abstract and timing views of the routed macro, one session a corner
 MEP_VIEWS ?= build/addax_mep/views
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/6_views,$(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/views.tcl))
+# an ECO's own constraints, read after the base's
+ECO_VIEWS_SDC ?=
+
+$(eval $(call inputs,$(MEP_PNR)/inputs/6_views,$(MEP_PNR)/5_route.odb $(MEP_SETUP) $(MEP_FLOW)/views.tcl $(ECO_VIEWS_SDC)))
 $(MEP_VIEWS)/addax_mep_%.lib: $(MEP_PNR)/inputs/6_views
 	@mkdir -p $(MEP_VIEWS)
-	$(MEP_ENV) CORNERS=$* VIEWS_DIR=$(MEP_VIEWS) $(PNR) -exit -no_init -threads $(THREADS) \
+	$(MEP_ENV) CORNERS=$* VIEWS_DIR=$(MEP_VIEWS) $(if $(ECO_VIEWS_SDC),ECO_SDC=$(ECO_VIEWS_SDC)) $(PNR) -exit -no_init -threads $(THREADS) \
 	  -log $(MEP_PNR)/logs/6_views_$*.log $(MEP_FLOW)/views.tcl
 
 $(MEP_VIEWS)/addax_mep.lef: $(MEP_VIEWS)/addax_mep_slow.lib

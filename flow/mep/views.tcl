@@ -154,5 +154,8 @@ write_verilog -remove_cells [lsort -unique $physical] $views/addax_mep.v
 foreach mode {func shift} {
   set ::env(SDC_MODE) $mode
   read_sdc -mode $mode $constraints
+  if {[info exists ::env(ECO_SDC)]} {
+    read_sdc -mode $mode $::env(ECO_SDC)
+  }
   write_sdc -mode $mode $views/addax_mep_$mode.sdc
 }

@@ -381,11 +381,24 @@ proc clock_domain {net} {
 
 # Spare groups: every cell of a group is fixed, abuts the one before it in
 # one row, has each input on a tie net of its own group and drives nothing.
+# Where an ECO has used some cells of a group, the others must keep the
+# very tie pins of the recipe.
 set spare_masters {
   tie_high sg13g2_tiehi nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 a21oi sg13g2_a21oi_1
   flop sg13g2_dfrbpq_1 tie_low_0 sg13g2_tielo nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
   inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 buf sg13g2_buf_4 tie_low_1 sg13g2_tielo
   mux2 sg13g2_mux2_1 o21ai sg13g2_o21ai_1
+}
+set spare_ties {
+  tie_high {nand2_0/A nand2_0/B nand2_1/A nand2_1/B a21oi/A1 a21oi/A2 a21oi/B1 mux2/S}
+  tie_low_0 {nor2_0/A nor2_0/B nor2_1/A nor2_1/B inv_0/A inv_1/A buf/A flop/CLK}
+  tie_low_1 {mux2/A0 mux2/A1 o21ai/A1 o21ai/A2 o21ai/B1 flop/D flop/RESET_B}
+}
+set tie_of {}
+dict for {tie loads} $spare_ties {
+  foreach load $loads {
+    dict set tie_of $load $tie
+  }
 }
 set spare_groups {}
 foreach inst [$block getInsts] {
@@ -393,62 +406,235 @@ foreach inst [$block getInsts] {
     dict set spare_groups $prefix $suffix $inst
   }
 }
+
+# used spares of a metal-only ECO, listed as instance,master,use
+set listed {}
+set list_faults {}
+if {[info exists ::env(USED_SPARES)]} {
+  set list_file $::env(USED_SPARES)
+  if {[catch {open $list_file} channel]} {
+    lappend list_faults "cannot read $list_file"
+  } else {
+    set header 0
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+      incr line_number
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} continue
+      if {!$header} {
+        if {[regsub -all {\s} $line ""] ne "instance,master,use"} {
+          lappend list_faults "$list_file line $line_number is no header instance,master,use"
+          break
+        }
+        set header 1
+        continue
+      }
+      if {![regexp {^([^,"\s]+)\s*,\s*([^,"\s]+)\s*,\s*("(?:[^"]|"")*"|[^,"]*)$} $line -> name master use]} {
+        lappend list_faults "$list_file line $line_number is not instance,master,use"
+        continue
+      }
+      if {[string match {"*} $use]} {
+        set use [string map {{""} {"}} [string range $use 1 end-1]]
+      }
+      if {[string trim $use] eq ""} {
+        lappend list_faults "$list_file line $line_number gives no use"
+      } elseif {[dict exists $listed $name]} {
+        lappend list_faults "$name listed twice"
+      } else {
+        dict set listed $name [list $master [string trim $use]]
+      }
+    }
+    close $channel
+    if {!$header && ![llength $list_faults]} {
+      lappend list_faults "$list_file has no header"
+    }
+  }
+
+  # A list that can't be read is not used, so every changed group fails.
+  if {[llength $list_faults]} {
+    set listed {}
+  }
+}
+
+set used_groups {}
+dict for {name entry} $listed {
+  lassign $entry master use
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend list_faults "$name not in the layout"
+  } elseif {![regexp {^(spare_[0-9]+_[0-9]+)_(.+)$} $name -> prefix suffix] || ![dict exists $spare_masters $suffix]} {
+    lappend list_faults "$name is no spare cell"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    lappend list_faults "$name is [[$inst getMaster] getName], listed as $master"
+  } else {
+    dict set used_groups $prefix $suffix $use
+  }
+}
+
 set broken {}
+set spare_faults {}
 set spare_flops {}
+set used_flops {}
+set accepted {}
 dict for {prefix cells} $spare_groups {
+  set used {}
+  if {[dict exists $used_groups $prefix]} {
+    set used [dict get $used_groups $prefix]
+  }
   set faults {}
   set previous ""
   foreach {suffix master} $spare_masters {
+    set name ${prefix}_$suffix
     if {![dict exists $cells $suffix]} {
-      lappend faults "no $suffix"
+      lappend faults "no $name"
       continue
     }
     set inst [dict get $cells $suffix]
     if {[[$inst getMaster] getName] ne $master} {
-      lappend faults "$suffix is [[$inst getMaster] getName]"
+      lappend faults "$name is [[$inst getMaster] getName]"
     }
     if {![$inst isFixed]} {
-      lappend faults "$suffix is [$inst getPlacementStatus]"
+      lappend faults "$name is [$inst getPlacementStatus]"
     }
     if {$previous ne ""} {
       set before [$previous getBBox]
       set box [$inst getBBox]
       if {[$box xMin] != [$before xMax] || [$box yMin] != [$before yMin]} {
-        lappend faults "$suffix moved"
+        lappend faults "$name moved"
       }
     }
     set previous $inst
+
+    # A used cell may connect to anything, but one still on its ties with
+    # its outputs open is listed without a use. A tie cell counts as used
+    # when it drives a load outside the recipe or none at all.
+    if {[dict exists $used $suffix]} {
+      set in_use 0
+      set loads {}
+      set tie_cell [regexp {^sg13g2_tie} $master]
+      if {$tie_cell} {
+        set loads [lmap entry [dict get $spare_ties $suffix] {string cat ${prefix}_$entry}]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          set driven 0
+          if {$net ne "NULL"} {
+            set driven [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+              if {$load eq $iterm} continue
+              incr driven
+              if {"[[$load getInst] getName]/[[$load getMTerm] getName]" ni $loads} {
+                set in_use 1
+              }
+            }
+            if {[llength [$net getBTerms]]} {
+              set in_use 1
+            }
+          }
+          if {$tie_cell && $driven == 0} {
+            set in_use 1
+          }
+        } else {
+          set source [driver $net]
+          if {$source eq "" || [string match *dbBTerm $source]
+              || ![regexp {^sg13g2_tie} [[[$source getInst] getMaster] getName]]} {
+            set in_use 1
+          }
+        }
+      }
+      if {$in_use} {
+        dict incr accepted $prefix
+        if {$suffix eq "flop"} {
+          lappend used_flops [list $name [dict get $used $suffix]]
+        }
+      } else {
+        set reason "inputs on ties and outputs open"
+        if {$tie_cell} {
+          set reason "driving only loads of the recipe"
+        }
+        lappend list_faults "$name listed but unused, $reason"
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
-        if {[regexp {^sg13g2_tie} $master]} {
-          if {$net eq "NULL" || [llength [$net getITerms]] > 9} {
-            lappend faults "$suffix/[[$iterm getMTerm] getName] has no net or over 8 loads"
+        if {![regexp {^sg13g2_tie} $master]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend faults "$name/$pin drives [$net getName]"
           }
-        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          lappend faults "$suffix/[[$iterm getMTerm] getName] drives [$net getName]"
+        } elseif {![llength $used]} {
+          if {$net eq "NULL" || [llength [$net getITerms]] > 9} {
+            lappend faults "$name/$pin has no net or over 8 loads"
+          }
+        } else {
+          # the tie of a used group keeps some of its own loads and no other
+          set loads [lmap entry [dict get $spare_ties $suffix] {string cat ${prefix}_$entry}]
+          set driven 0
+          if {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+              lappend faults "$name/$pin drives the pin [$bterm getName]"
+            }
+            foreach load [$net getITerms] {
+              if {$load eq $iterm} continue
+              incr driven
+              set load_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+              if {$load_pin ni $loads} {
+                lappend faults "$name/$pin drives $load_pin"
+              }
+            }
+          }
+          if {$driven == 0} {
+            lappend faults "$name/$pin left without loads and not listed"
+          }
         }
         continue
       }
       set source [driver $net]
-      if {$source eq "" || [string match *dbBTerm $source]
-          || ![regexp "^${prefix}_tie_" [[$source getInst] getName]]} {
-        lappend faults "$suffix/[[$iterm getMTerm] getName] not on a tie of its group"
+      if {![llength $used]} {
+        if {$source eq "" || [string match *dbBTerm $source]
+            || ![regexp "^${prefix}_tie_" [[$source getInst] getName]]} {
+          lappend faults "$name/$pin not on a tie of its group"
+        }
+      } else {
+        if {![dict exists $tie_of $suffix/$pin]} {
+          lappend faults "$name/$pin is no pin of the recipe"
+          continue
+        }
+        set tie ${prefix}_[dict get $tie_of $suffix/$pin]
+        if {$source eq "" || [string match *dbBTerm $source] || [[$source getInst] getName] ne $tie} {
+          lappend faults "$name/$pin not on $tie"
+        }
       }
     }
   }
   if {[dict size $cells] != [llength $spare_masters] / 2} {
-    lappend faults "[dict size $cells] cells"
+    lappend faults "$prefix has [dict size $cells] cells"
   }
   if {[llength $faults]} {
-    lappend broken "$prefix: [join $faults {, }]"
-  } else {
+    lappend broken $prefix
+    lappend spare_faults {*}$faults
+  } elseif {[lsearch -exact -index 0 $used_flops ${prefix}_flop] < 0} {
     lappend spare_flops [[dict get $cells flop] getName]
   }
 }
+set accepted_count [tcl::mathop::+ 0 {*}[dict values $accepted]]
+set used_note ""
+if {[info exists ::env(USED_SPARES)]} {
+  set used_note ", $accepted_count used spares accepted in {[lsort -dictionary [dict keys $accepted]]}"
+}
 verdict [expr {[dict size $spare_groups] > 0 && [llength $broken] == 0}] spare_groups \
-  "[dict size $spare_groups] groups, $spare_count cells, [format %.0f $spare_area] um2, [llength $broken] broken [lrange $broken 0 3]"
+  "[dict size $spare_groups] groups, $spare_count cells, [format %.0f $spare_area] um2, [llength $broken] broken$used_note\
+  [lrange $spare_faults 0 5]"
+if {[info exists ::env(USED_SPARES)]} {
+  verdict [expr {[llength $list_faults] == 0}] used_spares \
+    "$accepted_count of [dict size $listed] listed cells used in $list_file [lrange $list_faults 0 5]"
+}
 
 set chains $::env(SCAN_CHAINS)
 set lengths {}
@@ -521,7 +707,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $stitched $inst]} {
       lappend unstitched [$inst getName]
     }
-  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|dfbbp)} [$master getName]] && [$inst getName] ni $spare_flops} {
+  } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|dfbbp)} [$master getName]] && [$inst getName] ni $spare_flops
+      && [$inst getName] ni [lmap entry $used_flops {lindex $entry 0}]} {
     lappend plain [$inst getName]
   } elseif {[string match *lgcp_* [$master getName]]} {
     set net [[$inst findITerm SCE] getNet]
@@ -538,14 +725,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set flop_note ""
+if {[info exists ::env(USED_SPARES)]} {
+  set flop_note " and [llength $used_flops] used"
+}
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {[llength $lengths] == $chains && $shortest > 0 && 100 * ($longest - $shortest) <= $longest}] scan_balance \
   "$chains chains of $lengths flip-flops"
 verdict [expr {[dict size $stitched] == $scan_flops && [llength $plain] == 0}] scan_coverage \
   "[dict size $stitched] of $scan_flops scan flip-flops in chains, [llength $unstitched] outside [lrange $unstitched 0 4],\
-  [llength $plain] flip-flops without scan [lrange $plain 0 4], [llength $spare_flops] spare flip-flops apart"
+  [llength $plain] flip-flops without scan [lrange $plain 0 4], [llength $spare_flops] spare flip-flops apart$flop_note"
 puts "NOTE spare flip-flops, in no chain: [lsort -dictionary $spare_flops]"
+foreach entry $used_flops {
+  puts "NOTE used spare flip-flop: [join $entry {, }]"
+}
 verdict [expr {[llength $problems] == 0}] scan_chains \
   "[llength $problems] faults [lrange $problems 0 5], inverters by chain {$inversions}"
 verdict [expr {[llength $gates] == 0}] scan_clock_gates "[llength $gates] clock gates whose SCE is not scan_en [lrange $gates 0 4]"

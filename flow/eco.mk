@@ -1,11 +1,15 @@
-# A functional ECO on the routed database of the base. The RTL, model and
-# bench changes are one patch, applied to a copy, so that the stages above
-# still build the base unchanged:
-#   make eco-route ECO_PATCH=eco/NAME.patch ECO_REGISTERS="u_unit.register ..."
+# An ECO on the routed database of the base. The RTL, model, bench and
+# manual changes are one patch, applied to a copy, so that the stages above
+# still build the base unchanged. Release 2.1 is a metal-only ECO on the
+# base's spare cells:
+#   make eco-route
+# A functional ECO with new cells names its patch and registers instead:
+#   make eco-route ECO_STAGE=cells ECO_PATCH=eco/NAME.patch ECO_REGISTERS="u_unit.register ..."
 ECO := build/addax_mep_eco
-ECO_PATCH ?=
+ECO_PATCH ?= eco/pps_seen.patch
+ECO_STAGE ?= spares
 ECO_SRC := $(ECO)/src
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*/*)
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/README.rst model/*.py model/README.rst tests/*.py tests/cases/*/*) doc/interface.rst
 ECO_SYNTH_DIR := $(ECO)/synth
 ECO_PNR := $(ECO)/pnr
 ECO_VIEWS := $(ECO)/views
@@ -14,6 +18,9 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(MACRO_RTL))
 # registers whose next state the patch changes; the equivalence check of
 # the result against the patched RTL proves that the list is whole
 ECO_REGISTERS ?=
+
+# constraints of the ECO, read after the base's
+ECO_SDC := constraints/addax_mep_pps.sdc
 
 ECO_ENV = $(MEP_ENV) RESULTS_DIR=$(ECO_PNR) START=$(MEP_PNR)/5_route.odb EDITS=$(ECO_PNR)/edits.tcl
 
@@ -58,10 +65,12 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
 
-# the patch's cells into the routed database of release 1.0, then placement,
-# routing, repair and fill of what changed; a make that works on the ECO's
-# folder as its own (below) leaves these out
+# the ECO on the base's routed database; a make that works on the ECO's
+# folder as its own (below) leaves it out
 ifneq ($(MEP_PNR),$(ECO_PNR))
+ifeq ($(ECO_STAGE),cells)
+# the patch's cells into the routed database, then placement, routing,
+# repair and fill of what changed
 $(eval $(call inputs,$(ECO_PNR)/inputs/eco,$(MEP_PNR)/5_route.odb $(MEP_PNR)/5_route.v $(ECO_SYNTH_DIR)/synth.v \
     $(MEP_SETUP) $(MEP_FLOW)/eco.tcl $(MEP_FLOW)/eco_cone.py))
 $(ECO_PNR)/5_route.odb: $(ECO_PNR)/inputs/eco
@@ -69,13 +78,41 @@ $(ECO_PNR)/5_route.odb: $(ECO_PNR)/inputs/eco
 	$(PYTHON_EXE) $(MEP_FLOW)/eco_cone.py new=$(ECO_SYNTH_DIR)/synth.v old=$(MEP_PNR)/5_route.v \
 	  libs="$(SLOW_LIBS)" registers="$(ECO_REGISTERS)" out=$(ECO_PNR)/edits.tcl | tee $(ECO_PNR)/logs/5_eco_cone.log
 	$(ECO_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(ECO_PNR)/logs/5_eco.log $(MEP_FLOW)/eco.tcl
+else
+# Metal-only: the nets of the function are found in the base's routed
+# netlist by their logic function, the spare group and the clock and reset
+# nets by query on its database, the edit list is routed with every other
+# net held, and the routed nets are spliced into the base's DEF.
+ECO_SPARES_INPUTS := $(MEP_PNR)/5_route.odb $(MEP_PNR)/5_route.v $(MEP_PNR)/final.def \
+  $(foreach corner,$(MEP_CORNERS),$(MEP_VIEWS)/addax_mep_$(corner).spef) $(MEP_SETUP) $(ECO_SDC) \
+  $(addprefix $(MEP_FLOW)/,eco_nets.py eco_pps.tcl eco_route.tcl eco_splice.py eco_finish.tcl)
+$(eval $(call inputs,$(ECO_PNR)/inputs/eco,$(ECO_SPARES_INPUTS)))
+$(ECO_PNR)/5_route.odb: $(ECO_PNR)/inputs/eco
+	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
+	$(PYTHON_EXE) $(MEP_FLOW)/eco_nets.py lib=$(firstword $(SLOW_LIBS)) netlist=$(MEP_PNR)/5_route.v \
+	  out=$(ECO_PNR)/nets.tcl | tee $(ECO_PNR)/logs/5_eco_nets.log
+	$(MEP_ENV) CORNERS="$(MEP_CORNERS)" VIEWS_DIR=$(MEP_VIEWS) ECO_NETS=$(ECO_PNR)/nets.tcl EDITS=$(ECO_PNR)/edits.tcl \
+	  USED_SPARES=$(ECO_PNR)/used_spares.csv $(PNR) -exit -no_init -threads $(THREADS) \
+	  -log $(ECO_PNR)/logs/5_eco_pps.log $(MEP_FLOW)/eco_pps.tcl > /dev/null || { tail -5 $(ECO_PNR)/logs/5_eco_pps.log; exit 1; }
+	grep '^eco pps: [a-z]' $(ECO_PNR)/logs/5_eco_pps.log
+	$(ECO_ENV) CORNERS=slow START_DEF=$(MEP_PNR)/final.def ECO_TOP_LAYER=Metal3 ROUTED_DEF=$(ECO_PNR)/eco_routed.def \
+	  ROUTED_NETS=$(ECO_PNR)/routed_nets.txt $(PNR) -exit -no_init -threads $(THREADS) \
+	  -log $(ECO_PNR)/logs/5_eco_route.log $(MEP_FLOW)/eco_route.tcl > /dev/null || { tail -5 $(ECO_PNR)/logs/5_eco_route.log; exit 1; }
+	grep '^eco route:' $(ECO_PNR)/logs/5_eco_route.log
+	$(PYTHON_EXE) $(MEP_FLOW)/eco_splice.py base=$(MEP_PNR)/final.def routed=$(ECO_PNR)/eco_routed.def \
+	  nets=$(ECO_PNR)/routed_nets.txt removed="$$(sed -n 's/^set eco_removed_nets {\(.*\)}/\1/p' $(ECO_PNR)/edits.tcl)" \
+	  out=$(ECO_PNR)/final.def
+	$(ECO_ENV) CORNERS="slow fast" SDC_MODE=func ECO_SDC=$(ECO_SDC) $(PNR) -exit -no_init -threads $(THREADS) \
+	  -log $(ECO_PNR)/logs/5_eco_finish.log $(MEP_FLOW)/eco_finish.tcl > /dev/null || { tail -5 $(ECO_PNR)/logs/5_eco_finish.log; exit 1; }
+	grep -A40 '^eco finish:' $(ECO_PNR)/logs/5_eco_finish.log | grep -E 'MET|VIOLATED'
+endif
 
 eco-route: $(ECO_PNR)/5_route.odb
 endif
 
 # views and GDS by the stages of release 1.0, on the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/5_route.odb MEP_PNR=$(ECO_PNR) MEP_VIEWS=$(ECO_VIEWS) \
-  MEP_NETLIST=$(ECO_SYNTH_DIR)/synth.v MEP_CHECKS=$(ECO)/checks
+  MEP_NETLIST=$(ECO_SYNTH_DIR)/synth.v MEP_CHECKS=$(ECO)/checks $(if $(filter spares,$(ECO_STAGE)),ECO_VIEWS_SDC=$(ECO_SDC))
 
 eco-views: $(ECO_PNR)/5_route.odb
 	$(ECO_MAKE) views
@@ -111,27 +148,101 @@ ECO_OWN_MAKE = $(ECO_MAKE) NETSIM_DIR=$(ECO)/netsim SCAN_RECORD=$(MEP_PNR)/logs/
 .PHONY: eco-check-floorplan eco-own-checks
 
 eco-check-floorplan: $(ECO_PNR)/5_route.odb
-	$(MEP_ENV) DEF_FILE=$(ECO_PNR)/5_route.def $(OPENROAD) tests/check_floorplan.tcl
+	$(MEP_ENV) DEF_FILE=$(ECO_PNR)/5_route.def $(if $(filter spares,$(ECO_STAGE)),USED_SPARES=$(ECO_PNR)/used_spares.csv) \
+	  $(OPENROAD) tests/check_floorplan.tcl
 
 eco-own-checks: eco-views eco-check-floorplan
 	$(ECO_OWN_MAKE) check-clock-tree check-liberty scan-shift xprop
 
-# the patch's bench against the base's RTL: the named run must fail with
-# the named message, which shows that the bench sees the change
+# the patch's new bench runs against the base RTL, where each must fail with its own
+# message, and against the patched copy, where each must pass; the list beside the
+# patch holds one run a line, its name and then that message
 ECO_FIRST := $(ECO)/bench_first
-ECO_FIRST_TEST ?=
-ECO_FIRST_FAIL ?=
+ECO_FIRST_LIST ?= $(ECO_PATCH:.patch=.first)
+ECO_FIRST_BUILD = verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --top-module addax_mep_tb -I$(ECO_SRC)/tb $(KIT_MODELS)
 
 .PHONY: eco-bench-first
-eco-bench-first: $(ECO_SRC)/applied
-	test -n '$(ECO_FIRST_TEST)' -a -n '$(ECO_FIRST_FAIL)'
+eco-bench-first: $(ECO_SRC)/applied $(ECO_FIRST_LIST)
+	test -s $(ECO_FIRST_LIST)
+	test -z "$$(cut -d' ' -f2- $(ECO_FIRST_LIST) | sort | uniq -d)"
 	rm -rf $(ECO_FIRST)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module addax_mep_tb -I$(ECO_SRC)/tb --Mdir $(ECO_FIRST) $(KIT_MODELS) $(MACRO_RTL) \
-	  $(ECO_SRC)/tb/addax_mep_tb.sv > $(ECO_FIRST).log 2>&1 || { tail -20 $(ECO_FIRST).log; exit 1; }
-	$(ECO_FIRST)/Vaddax_mep_tb +test=$(ECO_FIRST_TEST) +period_ns=8 > $(ECO_FIRST)/run.log 2>&1; \
-	  grep 'BENCH' $(ECO_FIRST)/run.log; \
-	  ! tail -1 $(ECO_FIRST)/run.log | grep -qx 'BENCH PASS' && \
-	  grep -qF 'BENCH FAIL tb: $(ECO_FIRST_FAIL)' $(ECO_FIRST)/run.log
-	@echo 'eco-bench-first: the $(ECO_FIRST_TEST) run fails on the base RTL as it must'
+	mkdir -p $(ECO_FIRST)
+	$(ECO_FIRST_BUILD) --Mdir $(ECO_FIRST)/base $(MACRO_RTL) $(ECO_SRC)/tb/addax_mep_tb.sv \
+	  > $(ECO_FIRST)/base.log 2>&1 || { tail -20 $(ECO_FIRST)/base.log; exit 1; }
+	$(ECO_FIRST_BUILD) --Mdir $(ECO_FIRST)/patched $(ECO_RTL) $(ECO_SRC)/tb/addax_mep_tb.sv \
+	  > $(ECO_FIRST)/patched.log 2>&1 || { tail -20 $(ECO_FIRST)/patched.log; exit 1; }
+	@failed=0; \
+	while read -r run message; do \
+	  for rtl in base patched; do \
+	    (cd $(ECO_SRC) && $(abspath $(ECO_FIRST))/$$rtl/Vaddax_mep_tb +test=$$run +period_ns=8) \
+	      > $(ECO_FIRST)/$$run.$$rtl.log 2>&1; \
+	  done; \
+	  first=$$(grep -m1 '^BENCH FAIL' $(ECO_FIRST)/$$run.base.log); \
+	  if [ "$$first" = "BENCH FAIL tb: $$message" ]; then \
+	    echo "eco-bench-first: $$run fails on the base RTL with its message"; \
+	  else \
+	    echo "eco-bench-first: $$run on the base RTL gives '$${first:-no failure}', expected 'BENCH FAIL tb: $$message'"; \
+	    failed=1; \
+	  fi; \
+	  last=$$(grep '^BENCH' $(ECO_FIRST)/$$run.patched.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(ECO_FIRST)/$$run.patched.log; then \
+	    echo "eco-bench-first: $$run passes on the patched copy"; \
+	  else \
+	    fail=$$(grep -m1 '^BENCH FAIL' $(ECO_FIRST)/$$run.patched.log); \
+	    echo "eco-bench-first: $$run on the patched copy gives '$${fail:-$${last:-no result}}', expected 'BENCH PASS'"; \
+	    failed=1; \
+	  fi; \
+	done < $(ECO_FIRST_LIST); \
+	test $$failed -eq 0
 endif
+
+# The floorplan and scan check must pass the ECO's layout with its list of
+# used spares, and fail on a copy with an input of one unlisted spare moved
+# onto a signal net, on the list less its flip-flop and on the list with one
+# untouched spare added.
+ECO_CHECK_DEF ?= $(ECO_PNR)/5_route.def
+ECO_USED_SPARES ?= $(ECO_PNR)/used_spares.csv
+ECO_FLOORPLAN_TEST ?= $(ECO)/floorplan_test
+ECO_CHECK_RUN = $(MEP_ENV) $(OPENROAD) tests/check_floorplan.tcl
+ECO_CHECK_ITEMS = grep -E '^(PASS|FAIL) (spare_groups|used_spares|scan_coverage)|^NOTE used'
+
+.PHONY: eco-check-floorplan-selftest
+eco-check-floorplan-selftest: $(ECO_PNR)/5_route.odb
+	rm -rf $(ECO_FLOORPLAN_TEST)
+	@mkdir -p $(ECO_FLOORPLAN_TEST)
+	DEF_FILE=$(ECO_CHECK_DEF) USED_SPARES=$(ECO_USED_SPARES) $(ECO_CHECK_RUN) > $(ECO_FLOORPLAN_TEST)/listed.log 2>&1 \
+	  || { grep -E '^FAIL|rror' $(ECO_FLOORPLAN_TEST)/listed.log; exit 1; }
+	$(ECO_CHECK_ITEMS) $(ECO_FLOORPLAN_TEST)/listed.log
+	grep -q '^PASS spare_groups' $(ECO_FLOORPLAN_TEST)/listed.log
+	grep -q '^PASS used_spares' $(ECO_FLOORPLAN_TEST)/listed.log
+	grep -q '^PASS scan_coverage' $(ECO_FLOORPLAN_TEST)/listed.log
+
+	DEF_FILE=$(ECO_CHECK_DEF) USED_SPARES=$(ECO_USED_SPARES) OUT_DEF=$(ECO_FLOORPLAN_TEST)/moved.def $(OPENROAD) \
+	  tests/move_spare_input.tcl > $(ECO_FLOORPLAN_TEST)/move.log 2>&1 || { tail -5 $(ECO_FLOORPLAN_TEST)/move.log; exit 1; }
+	grep '^move:' $(ECO_FLOORPLAN_TEST)/move.log
+	sed -n 's|^move: \([^/]*\)/.*|\1|p' $(ECO_FLOORPLAN_TEST)/move.log > $(ECO_FLOORPLAN_TEST)/moved
+	test -s $(ECO_FLOORPLAN_TEST)/moved
+	! DEF_FILE=$(ECO_FLOORPLAN_TEST)/moved.def USED_SPARES=$(ECO_USED_SPARES) $(ECO_CHECK_RUN) \
+	  > $(ECO_FLOORPLAN_TEST)/moved.log 2>&1
+	$(ECO_CHECK_ITEMS) $(ECO_FLOORPLAN_TEST)/moved.log
+	grep '^FAIL spare_groups' $(ECO_FLOORPLAN_TEST)/moved.log | grep -qF "$$(cat $(ECO_FLOORPLAN_TEST)/moved)"
+
+	awk -F, '$$2 == "sg13g2_dfrbpq_1" {print $$1; exit}' $(ECO_USED_SPARES) > $(ECO_FLOORPLAN_TEST)/dropped
+	test -s $(ECO_FLOORPLAN_TEST)/dropped
+	grep -vF "$$(cat $(ECO_FLOORPLAN_TEST)/dropped)," $(ECO_USED_SPARES) > $(ECO_FLOORPLAN_TEST)/dropped.csv
+	! DEF_FILE=$(ECO_CHECK_DEF) USED_SPARES=$(ECO_FLOORPLAN_TEST)/dropped.csv $(ECO_CHECK_RUN) \
+	  > $(ECO_FLOORPLAN_TEST)/dropped.log 2>&1
+	$(ECO_CHECK_ITEMS) $(ECO_FLOORPLAN_TEST)/dropped.log
+	grep '^FAIL spare_groups' $(ECO_FLOORPLAN_TEST)/dropped.log | grep -qF "$$(cat $(ECO_FLOORPLAN_TEST)/dropped)"
+	grep '^FAIL scan_coverage' $(ECO_FLOORPLAN_TEST)/dropped.log | grep -qF "$$(cat $(ECO_FLOORPLAN_TEST)/dropped)"
+
+	sed -n 's/^unused: \(.*\)/\1,untouched spare/p' $(ECO_FLOORPLAN_TEST)/move.log > $(ECO_FLOORPLAN_TEST)/unused
+	test -s $(ECO_FLOORPLAN_TEST)/unused
+	{ cat $(ECO_USED_SPARES); echo; cat $(ECO_FLOORPLAN_TEST)/unused; } > $(ECO_FLOORPLAN_TEST)/unused.csv
+	! DEF_FILE=$(ECO_CHECK_DEF) USED_SPARES=$(ECO_FLOORPLAN_TEST)/unused.csv $(ECO_CHECK_RUN) \
+	  > $(ECO_FLOORPLAN_TEST)/unused.log 2>&1
+	$(ECO_CHECK_ITEMS) $(ECO_FLOORPLAN_TEST)/unused.log
+	grep '^FAIL used_spares' $(ECO_FLOORPLAN_TEST)/unused.log | grep -qF "$$(cut -d, -f1 $(ECO_FLOORPLAN_TEST)/unused)"
+	@echo "eco-check-floorplan-selftest: PASS, the check failed on $$(cat $(ECO_FLOORPLAN_TEST)/moved) moved," \
+	  "$$(cat $(ECO_FLOORPLAN_TEST)/dropped) left off the list and $$(cut -d, -f1 $(ECO_FLOORPLAN_TEST)/unused) listed unused"

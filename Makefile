@@ -65,9 +65,9 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 # synthesis of the pair, with the hardened macro as a cell of its slow view
 MEP_VIEWS ?= build/addax_mep/views
 
-# the pair is built on the macro's views and stream
-COPY_VIEWS ?= $(MEP_VIEWS)
-COPY_PNR ?= $(MEP_PNR)
+# the pair is built on copies of release 2.1, the ECO's views and stream
+COPY_VIEWS ?= build/addax_mep_eco/views
+COPY_PNR ?= build/addax_mep_eco/pnr
 PAIR_SYNTH_DIR := build/addax_pair/synth
 PAIR_SYNTH_SDC := constraints/addax_pair.sdc
 PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(COPY_VIEWS)/addax_mep_slow.lib
@@ -118,8 +118,9 @@ model-test:
 
 SIGNOFF_CORES ?= 8
 
-bench:
+bench: eco-source
 	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_mep
+	signoff run signoff/addax_mep_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_eco
 	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_pair
 
 lanes:
@@ -151,7 +152,7 @@ reset-probe:
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 7
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
 	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
 	wait $$mep; mep=$$?; \
@@ -163,7 +164,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exception
 # the pair is laid out while the macro's checks run
 ci-flow: $(MEP_PNR)/5_route.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory mep-views pair-route > $(SIGNOFF_OUT)/ci_pair_route.log 2>&1 & route=$$!; \
+	$(MAKE) --no-print-directory eco-models pair-route > $(SIGNOFF_OUT)/ci_pair_route.log 2>&1 & route=$$!; \
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
 	wait $$route; pair=$$?; tail -3 $(SIGNOFF_OUT)/ci_pair_route.log; \
 	test $$pair -eq 0 && signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
@@ -174,11 +175,12 @@ ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
-	$(MAKE) mep-views pair-place && \
+	$(MAKE) eco-models pair-place && \
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
-ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable check-reset-tree-lengthened
+ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable check-reset-tree-lengthened \
+  eco-check-floorplan eco-check-floorplan-selftest
 
 # scan shift and four-state simulations of the routed netlist
 NETSIM_DIR ?= build/addax_mep/netsim
@@ -201,9 +203,9 @@ xprop: $(NETSIM_NETLIST)
 	  expect="xprop: PASS" threads=$(THREADS)
 
 # whole sign-off of both levels from a clean checkout, and the project's own checks
-.PHONY: signoff signoff-mep signoff-density signoff-pair own-checks
+.PHONY: signoff signoff-mep signoff-density signoff-eco signoff-eco-density signoff-pair own-checks
 
-signoff: signoff-mep signoff-density signoff-pair own-checks
+signoff: signoff-mep signoff-density signoff-eco signoff-eco-density signoff-pair own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -215,11 +217,21 @@ signoff-mep: $(SYNTH_DIR)/synth.v views
 signoff-density: $(SYNTH_DIR)/synth.v views
 	signoff run signoff/addax_mep_density.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# after signoff-mep, whose report the pair's levels and LVS checks read
+# release 2.1, the metal-only ECO on release 2.0's layout, and its stream
+# with the density rules
+signoff-eco: eco-synth eco-views eco-gds
+	signoff run signoff/addax_mep_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco-density: eco-synth eco-views eco-gds
+	signoff run signoff/addax_mep_eco_density.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# on the copies of release 2.1, after signoff-eco, whose report the pair's
+# levels and LVS checks read
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: check-floorplan check-clock-tree check-reset-tree check-reset-tree-lengthened check-scan-enable check-liberty scan-shift xprop reset-probe lanes pair-flat-timing
+own-checks: check-floorplan check-clock-tree check-reset-tree check-reset-tree-lengthened check-scan-enable check-liberty scan-shift xprop reset-probe lanes \
+  eco-own-checks pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

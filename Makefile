@@ -197,8 +197,10 @@ scan-shift: $(NETSIM_NETLIST)
 	  defines=FUNCTIONAL plusargs="$$(cat $(NETSIM_DIR)/scan/lengths)" out=$(NETSIM_DIR)/scan \
 	  expect="scan: PASS" threads=$(THREADS)
 
+XPROP_TB ?= tests/xprop/xprop_tb.sv
+
 xprop: $(NETSIM_NETLIST)
-	$(NETSIM_RUN) top=xprop_tb files="$(KIT_MODELS) tests/xprop/xprop_tb.sv" netlist=$(NETSIM_NETLIST) \
+	$(NETSIM_RUN) top=xprop_tb files="$(KIT_MODELS) $(XPROP_TB)" netlist=$(NETSIM_NETLIST) \
 	  defines=FUNCTIONAL plusargs="$(XPROP_PLUSARGS)" out=$(NETSIM_DIR)/xprop \
 	  expect="xprop: PASS" threads=$(THREADS)
 

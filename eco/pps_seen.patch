@@ -767,3 +767,15 @@ index c54b018..47128fc 100644
    function automatic bit stamp_matches(input int e, input int field, input logic [203:0] beats);
      return beats[7] == field_valid[e][field]
          && beats[34 +: 32] == field_seconds[e][field]
+--- a/tests/xprop/xprop_tb.sv
++++ b/tests/xprop/xprop_tb.sv
+@@ -282,7 +282,8 @@
+       errors++;
+     end
+     expect_read(14'h0008, 32'h0000_0005);
+-    expect_read(14'h0020, 32'h0000_0000);
++    // the pulse above sets PPS_SEEN, STATUS bit 3
++    expect_read(14'h0020, 32'h0000_0008);
+ 
+     repeat (RUN_CYCLES) @(posedge clk);
+     #(CLK_PERIOD / 4);

@@ -9,7 +9,8 @@ ECO := build/addax_mep_eco
 ECO_PATCH ?= eco/pps_seen.patch
 ECO_STAGE ?= spares
 ECO_SRC := $(ECO)/src
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/README.rst model/*.py model/README.rst tests/*.py tests/cases/*/*) doc/interface.rst
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/README.rst model/*.py model/README.rst tests/*.py tests/cases/*/*) \
+  doc/interface.rst tests/xprop/xprop_tb.sv
 ECO_SYNTH_DIR := $(ECO)/synth
 ECO_PNR := $(ECO)/pnr
 ECO_VIEWS := $(ECO)/views
@@ -27,7 +28,7 @@ ECO_ENV = $(MEP_ENV) RESULTS_DIR=$(ECO_PNR) START=$(MEP_PNR)/5_route.odb EDITS=$
 .PHONY: eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv
 
 ifeq ($(ECO_PATCH),)
-eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv eco-check-floorplan eco-own-checks eco-bench-first:
+eco-source eco-model-test eco-synth eco-route eco-models eco-views eco-gds eco-equiv eco-check-floorplan eco-own-checks eco-bench-first eco-handoff eco-masks:
 	@echo '$@: no ECO_PATCH given; an ECO names its patch and its registers on the command line' >&2
 	@exit 1
 else
@@ -112,7 +113,8 @@ endif
 
 # views and GDS by the stages of release 1.0, on the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/5_route.odb MEP_PNR=$(ECO_PNR) MEP_VIEWS=$(ECO_VIEWS) \
-  MEP_NETLIST=$(ECO_SYNTH_DIR)/synth.v MEP_CHECKS=$(ECO)/checks $(if $(filter spares,$(ECO_STAGE)),ECO_VIEWS_SDC=$(ECO_SDC))
+  MEP_NETLIST=$(ECO_SYNTH_DIR)/synth.v MEP_CHECKS=$(ECO)/checks \
+  $(if $(filter spares,$(ECO_STAGE)),ECO_VIEWS_SDC=$(ECO_SDC) MEP_DEVICE_FILL=$(MEP_PNR)/final.gds)
 
 eco-views: $(ECO_PNR)/5_route.odb
 	$(ECO_MAKE) views
@@ -134,6 +136,19 @@ $(ECO_MODELS): eco-models ;
 $(ECO_BUILT): eco-views ;
 endif
 
+# the hand-off set of the ECO's release, with its list of used spares
+ECO_HANDOFF ?= build/handoff_eco
+
+.PHONY: eco-handoff
+eco-handoff: eco-views eco-gds
+	$(ECO_MAKE) handoff HANDOFF=$(ECO_HANDOFF) MEP_SIGNOFF_REPORT=build/signoff/addax_mep_eco/report.json \
+	  $(if $(filter spares,$(ECO_STAGE)),HANDOFF_EXTRA=$(ECO_PNR)/used_spares.csv:addax_mep_used_spares.csv)
+
+# the masks that the ECO's stream changes against the base's, by layer
+.PHONY: eco-masks
+eco-masks: eco-gds
+	$(PYTHON_EXE) $(MEP_FLOW)/eco_masks.py base=$(MEP_PNR)/final.gds eco=$(ECO_PNR)/final.gds | tee $(ECO)/masks.txt
+
 # equivalence of the ECO's routed netlist with the patched RTL
 eco-equiv: $(ECO_PNR)/5_route.odb
 	$(EQUIV_RUN) top=addax_mep files=$(ECO_SYNTH_DIR)/rtl.f netlists="$(ECO_PNR)/5_route.v" \
@@ -143,7 +158,8 @@ eco-equiv: $(ECO_PNR)/5_route.odb
 
 # the project's own checks on the ECO's layout and views; the scan chains are
 # those of the base, whose placement stage stitched them
-ECO_OWN_MAKE = $(ECO_MAKE) NETSIM_DIR=$(ECO)/netsim SCAN_RECORD=$(MEP_PNR)/logs/3_place.log
+ECO_OWN_MAKE = $(ECO_MAKE) NETSIM_DIR=$(ECO)/netsim SCAN_RECORD=$(MEP_PNR)/logs/3_place.log \
+  XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 
 .PHONY: eco-check-floorplan eco-own-checks
 
@@ -151,7 +167,7 @@ eco-check-floorplan: $(ECO_PNR)/5_route.odb
 	$(MEP_ENV) DEF_FILE=$(ECO_PNR)/5_route.def $(if $(filter spares,$(ECO_STAGE)),USED_SPARES=$(ECO_PNR)/used_spares.csv) \
 	  $(OPENROAD) tests/check_floorplan.tcl
 
-eco-own-checks: eco-views eco-check-floorplan
+eco-own-checks: $(ECO_SRC)/applied eco-views eco-check-floorplan
 	$(ECO_OWN_MAKE) check-clock-tree check-liberty scan-shift xprop
 
 # the patch's new bench runs against the base RTL, where each must fail with its own

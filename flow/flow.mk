@@ -123,10 +123,14 @@ MEP_NETLIST_VIEWS := $(addprefix $(MEP_VIEWS)/,addax_mep.v addax_mep_func.sdc ad
 $(MEP_SPEFS): $(MEP_VIEWS)/addax_mep_%.spef: $(MEP_VIEWS)/addax_mep_%.lib
 $(MEP_NETLIST_VIEWS): $(MEP_VIEWS)/addax_mep_slow.lib
 
-$(eval $(call inputs,$(MEP_PNR)/inputs/6_gds,$(MEP_PNR)/5_route.odb $(MEP_FLOW)/gds.py))
+# a metal-only ECO takes the device fill of its base's stream
+MEP_DEVICE_FILL ?=
+
+$(eval $(call inputs,$(MEP_PNR)/inputs/6_gds,$(MEP_PNR)/5_route.odb $(MEP_FLOW)/gds.py $(MEP_DEVICE_FILL)))
 $(MEP_PNR)/final.gds: $(MEP_PNR)/inputs/6_gds
 	@mkdir -p $(MEP_PNR)/logs
 	$(PYTHON_EXE) $(MEP_FLOW)/gds.py def=$(MEP_PNR)/final.def top=addax_mep keepout=$(MEP_KEEPOUT_SIZE) out=$@ \
+	  $(if $(MEP_DEVICE_FILL),device_fill=$(MEP_DEVICE_FILL)) \
 	  > $(MEP_PNR)/logs/6_gds.log 2>&1 || { tail -20 $(MEP_PNR)/logs/6_gds.log; exit 1; }
 	@grep '^gds:' $(MEP_PNR)/logs/6_gds.log
 
@@ -314,7 +318,8 @@ pinlist-selftest: $(MEP_PNR)/5_route.odb
 MEP_SIGNOFF_REPORT ?= build/signoff/addax_mep/report.json
 HANDOFF_FILES := $(MEP_PNR)/final.gds:addax_mep.gds $(MEP_VIEWS)/addax_mep.lef $(MEP_VIEWS)/addax_mep.v \
   $(foreach corner,$(MEP_CORNERS),$(addprefix $(MEP_VIEWS)/addax_mep_$(corner),.lib .clocks .spef)) \
-  $(MEP_VIEWS)/addax_mep_func.sdc $(MEP_VIEWS)/addax_mep_shift.sdc
+  $(MEP_VIEWS)/addax_mep_func.sdc $(MEP_VIEWS)/addax_mep_shift.sdc $(HANDOFF_EXTRA)
+HANDOFF_EXTRA ?=
 
 handoff: views gds
 	rm -rf $(HANDOFF)

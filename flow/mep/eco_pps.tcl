@@ -355,14 +355,12 @@ if {$term_polarity eq "true"} {
 }
 join_net [$term_load getInst] [[$term_load getMTerm] getName] $read_value
 
-# a tie cell that is left without a load comes off its net
+# A tie cell that loses every load keeps its net, with no load, since
+# a tie cell without any net reads as a removed cell.
 set emptied {}
 foreach tie {high low_0 low_1} {
   set tie_net [$block findNet ${group}_$tie]
-  set leaving [llength [lsearch -all -index 2 -exact $edits [$tie_net getName]]]
-  if {$leaving == [net_loads $tie_net]} {
-    set tie_cell [cell tie_$tie]
-    lappend edits [list [$tie_cell getName] [expr {$tie eq "high" ? "L_HI" : "L_LO"}] [$tie_net getName] ""]
+  if {[llength [lsearch -all -index 2 -exact $edits [$tie_net getName]]] == [net_loads $tie_net]} {
     lappend emptied [$tie_net getName]
   }
 }
@@ -371,7 +369,7 @@ foreach tie {high low_0 low_1} {
 set output [open $edits_file w]
 puts $output "# cell, pin, old net, new net; written by eco_pps.tcl"
 puts $output "set eco_new_nets {$new_nets}"
-puts $output "set eco_removed_nets {$emptied}"
+puts $output "set eco_removed_nets {}"
 puts $output "set eco_edits {"
 foreach edit $edits {
   puts $output "  {$edit}"
@@ -389,7 +387,7 @@ foreach edit $edits {
   }
 }
 puts "eco pps: [llength $edits] pin edits, [llength $new_nets] new nets, [llength $touched] nets touched\
-  ([expr {[llength $touched] - [llength $new_nets]}] existing, of them [llength $emptied] emptied)"
+  ([expr {[llength $touched] - [llength $new_nets]}] existing, of them [llength $emptied] left with no load)"
 
 # the spare cells that the ECO uses, with their function
 set uses {

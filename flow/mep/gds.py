@@ -74,24 +74,44 @@ for instance in top.each_inst():
     occupied.insert(instance.bbox())
 clearance = um(1.5)
 device_free = outline - occupied.sized(clearance)
-
-unit = layout.create_cell("fill_device")
 activ_fill = layout.layer(1, 22)
 poly_fill = layout.layer(5, 22)
-unit.shapes(activ_fill).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
-unit.shapes(poly_fill).insert(db.Box(um(0.5), um(5.0), um(4.5), um(5.8)))
-holder = layout.create_cell("fill_device_holder")
-holder.fill_region(device_free, unit.cell_index(), db.Box(0, 0, um(5.0), um(6.0)), db.Vector(um(5.0), 0),
-                   db.Vector(0, um(6.0)), None, None, db.Vector(), None)
 device_fill = {}
-for name, layer, space in (("Activ", activ_fill, 1.0), ("GatPoly", poly_fill, 0.8)):
-    placed = db.Region()
-    placed.insert(holder.begin_shapes_rec(layer))
-    placed -= placed.interacting(placed.space_check(um(space)).polygons(1))
-    device_fill[name] = (layer, placed)
-layout.delete_cell(holder.cell_index())
-layout.delete_cell(unit.cell_index())
 
+# A metal-only ECO keeps the base's device fill. The fill here also keeps
+# clear of the routing's via instances, so a new via would move it.
+if "device_fill" in settings:
+    base = db.Layout()
+    base.read(settings["device_fill"])
+    for name, layer, number in (("Activ", activ_fill, 1), ("GatPoly", poly_fill, 5)):
+        placed = db.Region(base.top_cell().begin_shapes_rec(base.layer(number, 22)))
+        device_fill[name] = (layer, placed)
+else:
+    device_fill = None
+
+if device_fill is None:
+    unit = layout.create_cell("fill_device")
+    unit.shapes(activ_fill).insert(db.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+    unit.shapes(poly_fill).insert(db.Box(um(0.5), um(5.0), um(4.5), um(5.8)))
+    holder = layout.create_cell("fill_device_holder")
+    holder.fill_region(device_free, unit.cell_index(), db.Box(0, 0, um(5.0), um(6.0)), db.Vector(um(5.0), 0),
+                       db.Vector(0, um(6.0)), None, None, db.Vector(), None)
+    device_fill = {}
+    for name, layer, space in (("Activ", activ_fill, 1.0), ("GatPoly", poly_fill, 0.8)):
+        placed = db.Region()
+        placed.insert(holder.begin_shapes_rec(layer))
+        placed -= placed.interacting(placed.space_check(um(space)).polygons(1))
+        device_fill[name] = (layer, placed)
+    layout.delete_cell(holder.cell_index())
+    layout.delete_cell(unit.cell_index())
+
+# the copied fill keeps its clearance to the cells and banks; only the
+# generated fill also keeps clear of via instances
+if "device_fill" in settings:
+    occupied = corner.dup()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("sg13g2_") or instance.cell.name in banks:
+            occupied.insert(instance.bbox())
 for name, (layer, placed) in device_fill.items():
     near = placed.sized(clearance - 1) & occupied
     if not near.is_empty():

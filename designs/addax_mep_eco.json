@@ -80,12 +80,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=dense",
       "+test=long_field",
-      "+test=full_scale",
-      "+test=pps_seen_set",
-      "+test=pps_seen_sticky",
-      "+test=pps_seen_clear",
-      "+test=pps_seen_clear_pulse",
-      "+test=pps_seen_reset"
+      "+test=full_scale"
     ],
     "timescale": "1ns/1ps"
   },

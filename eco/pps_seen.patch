@@ -239,7 +239,7 @@ diff --git a/tb/README.rst b/tb/README.rst
 index 71a19c5..4df20e4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -38,56 +38,69 @@ module                    function
+@@ -38,56 +38,70 @@
  ``mep_pps_generator``     Single or periodic pulses. It checks ``tb_pps_out`` against the pulse
                            one register per copy later.
  ``mep_record_scoreboard`` Records of one slot against a case file or a pushed list, with the
@@ -312,7 +312,8 @@ index 71a19c5..4df20e4 100644
 +                                     second field is correlated
 +``pps``                  window      pulses inside a field and between a field and its records, time
 +                                     valid only after a loaded second, ``STATUS`` bits 1 and 2, ``SECONDS``,
-+                                     then the seconds sweep (below)
++                                     then the seconds sweep (below), then from both resets again the
++                                     ``pps_seen`` sticky, clear, clear against a pulse and reset checks
 +``overrun``              workload    one symbol in three cycles: sticky ``STATUS`` bit 0, write one to clear,
 +                                     overrun flag in records and history
 +``reset_core``           window      core reset inside a record, a register read and a pulse, chain ports in
@@ -354,7 +355,7 @@ index 71a19c5..4df20e4 100644
  
  ``reset_min`` starts from a random state when the simulator's random reset
  is requested (``+verilator+rand+reset+2``).
-@@ -195,6 +208,29 @@ independently of the device, since ``w`` is found from it; the second and
+@@ -195,6 +209,32 @@
  third values carry the rule. On the RTL of release 1.0, which lacks the
  rule, the trial with the pulse at ``w + 1`` fails.
  
@@ -367,6 +368,9 @@ index 71a19c5..4df20e4 100644
 +and ``make eco-bench-first`` checks every message there. The scoreboard
 +records a pulse only from E4 on and clears the bit in a core reset. The
 +final checks of every run with a case compare ``STATUS`` bit 3 with it.
++The sign-off bench takes twelve runs at most, so its ``pps`` run goes on
++with the sticky, clear, clear against a pulse and reset checks, each from
++both resets again. The set run, with its overrun field, runs alone.
 +
 +The clear against a pulse needs the edge ``w`` at which a register write
 +takes effect, which the ports do not show. The run finds it from
@@ -384,11 +388,9 @@ index 71a19c5..4df20e4 100644
  Lane counts
  -----------
  
-diff --git a/tb/addax_mep_tb.sv b/tb/addax_mep_tb.sv
-index d7ce995..70e8926 100644
 --- a/tb/addax_mep_tb.sv
 +++ b/tb/addax_mep_tb.sv
-@@ -740,6 +740,8 @@ module addax_mep_tb;
+@@ -740,6 +740,8 @@
        u_axi.read_ok(STATUS, value);
        if (value[0])
          fail("STATUS reports an overrun at the nominal rate");
@@ -397,7 +399,7 @@ index d7ce995..70e8926 100644
        if (u_local.missing() != 0 || u_local.skipped != 0)
          fail($sformatf("%0d of %0d records missing", u_local.missing() + u_local.skipped, case_records));
      end else begin
-@@ -1734,6 +1736,283 @@ module addax_mep_tb;
+@@ -1734,6 +1736,306 @@
        fail("no pulse was sent during a core reset");
    endtask
  
@@ -678,10 +680,42 @@ index d7ce995..70e8926 100644
 +      fail("no pulse was sent during a core reset");
 +  endtask
 +
++  // Both resets again, for a further check in the same run: the sign-off
++  // bench allows twelve runs, so the PPS_SEEN checks follow the pulse run.
++  task automatic reset_both();
++    u_sink.armed = 1'b0;
++    u_source.set_active(1'b0);
++    wait_cycles(20);
++    skew();
++    core_reset_assert();
++    axi_rst_n = 1'b0;
++  endtask
++
++  task automatic run_pps_and_seen();
++    run_pps();
++    reset_both();
++    run_pps_seen_sticky();
++    reset_both();
++    run_pps_seen_clear();
++    reset_both();
++    run_pps_seen_clear_pulse();
++    reset_both();
++    run_pps_seen_reset();
++  endtask
++
    task automatic finish_bench();
      int total;
      report_release();
-@@ -1804,6 +2083,11 @@ module addax_mep_tb;
+@@ -1796,7 +2098,7 @@
+       "fields":     run_fields();
+       "axi":        run_axi();
+       "overrun":    run_overrun();
+-      "pps":        run_pps();
++      "pps":        run_pps_and_seen();
+       "chain":      run_chain();
+       "reset_core": run_reset_core();
+       "reset_axi":  run_reset_axi();
+@@ -1804,6 +2106,11 @@
        "dense":      run_dense();
        "long_field": run_long_field();
        "full_scale": run_full_scale();
@@ -693,11 +727,9 @@ index d7ce995..70e8926 100644
        default:      fail($sformatf("unknown test %s", test));
      endcase
      finish_bench();
-diff --git a/tb/addax_pair_tb.sv b/tb/addax_pair_tb.sv
-index 0049b69..32bd16a 100644
 --- a/tb/addax_pair_tb.sv
 +++ b/tb/addax_pair_tb.sv
-@@ -1091,13 +1091,13 @@ module addax_pair_tb;
+@@ -1091,13 +1091,13 @@
          final_sweep(1'b0, int'(west_config[6]));
          check_history_latch(1'b0);
          reg_expect(1'b0, SECONDS, u_west_records.seconds_now(), "SECONDS");
@@ -713,11 +745,9 @@ index 0049b69..32bd16a 100644
        end
      join
      check_dropped(1'b1, 1'b1);
-diff --git a/tb/mep_record_scoreboard.sv b/tb/mep_record_scoreboard.sv
-index c54b018..47128fc 100644
 --- a/tb/mep_record_scoreboard.sv
 +++ b/tb/mep_record_scoreboard.sv
-@@ -57,6 +57,11 @@ module mep_record_scoreboard #(
+@@ -57,6 +57,11 @@
    int     since_release;
    longint write_begin_edge;
  
@@ -729,7 +759,7 @@ index c54b018..47128fc 100644
    // deferred timebase, for writes whose edge at the core is found afterwards
    bit     deferring;
    longint defer_edge;
-@@ -118,6 +123,9 @@ module mep_record_scoreboard #(
+@@ -118,6 +123,9 @@
      epoch = 0;
      previous_valid = 1'b0;
      in_reset = 1'b0;
@@ -739,7 +769,7 @@ index c54b018..47128fc 100644
      clear_timebase();
      clear_fields(0);
      clear_fields(1);
-@@ -336,6 +344,27 @@ module mep_record_scoreboard #(
+@@ -336,6 +344,27 @@
      end
    end
  

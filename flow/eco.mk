@@ -142,7 +142,8 @@ ECO_HANDOFF ?= build/handoff_eco
 .PHONY: eco-handoff
 eco-handoff: eco-views eco-gds
 	$(ECO_MAKE) handoff HANDOFF=$(ECO_HANDOFF) MEP_SIGNOFF_REPORT=build/signoff/addax_mep_eco/report.json \
-	  $(if $(filter spares,$(ECO_STAGE)),HANDOFF_EXTRA=$(ECO_PNR)/used_spares.csv:addax_mep_used_spares.csv)
+	  $(if $(filter spares,$(ECO_STAGE)),HANDOFF_EXTRA=$(ECO_PNR)/used_spares.csv:addax_mep_used_spares.csv \
+	  SPARES_USED=$(ECO_PNR)/used_spares.csv)
 
 # the masks that the ECO's stream changes against the base's, by layer
 .PHONY: eco-masks

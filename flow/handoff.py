@@ -59,22 +59,24 @@ if "spares" in settings:
     cells = 0
     with open(os.path.join(out, name)) as spare_list:
         lines = [line.rstrip("\n") for line in spare_list if not line.startswith("#")]
-    if not lines or lines[0] != "group,instance,master,x_um,y_um,orientation":
+    if not lines or lines[0] != "group,instance,master,x_um,y_um,orientation,region,state":
         sys.exit(f"handoff: {name} does not start with the spare list's columns")
+    used = 0
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split(",")
         try:
-            group, instance, master, x, y, orientation = fields
+            group, instance, master, x, y, orientation, region, state = fields
             float(x), float(y)
         except ValueError:
             sys.exit(f"handoff: {name} line {number} is not a spare cell: {line}")
-        if not instance.startswith(group + "_"):
-            sys.exit(f"handoff: {name} line {number} puts {instance} in {group}")
+        if not instance.startswith(group + "_") or not region or state not in ("free", "used"):
+            sys.exit(f"handoff: {name} line {number} is not a spare cell of a group and region: {line}")
         groups.add(group)
         cells += 1
+        used += state == "used"
     if not cells:
         sys.exit(f"handoff: {name} lists no spare cells")
-    spares = {"list": name, "groups": len(groups), "cells": cells}
+    spares = {"list": name, "groups": len(groups), "cells": cells, "used": used}
 
 # the commit, and every path that differs from it
 commit = git("rev-parse", "HEAD").strip()

@@ -1,6 +1,9 @@
 # hand-off list of the spare cells of the routed macro
 MEP_SPARELIST ?= $(HANDOFF)/addax_mep_spares.csv
-SPARELIST_RUN = RESULTS_DIR=$(MEP_PNR) SPARELIST=$(MEP_SPARELIST) $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/sparelist.tcl
+# the list of spares that an ECO used, if any
+SPARES_USED ?=
+SPARELIST_RUN = RESULTS_DIR=$(MEP_PNR) SPARELIST=$(MEP_SPARELIST) $(if $(SPARES_USED),USED_SPARES=$(SPARES_USED)) \
+  $(PNR) -exit -no_init -threads $(THREADS) $(MEP_FLOW)/sparelist.tcl
 
 .PHONY: spare-list check-floorplan-selftest
 

@@ -169,7 +169,7 @@ eco-check-floorplan: $(ECO_PNR)/5_route.odb
 	  $(OPENROAD) tests/check_floorplan.tcl
 
 eco-own-checks: $(ECO_SRC)/applied eco-views eco-check-floorplan
-	$(ECO_OWN_MAKE) check-clock-tree check-liberty scan-shift xprop
+	$(ECO_OWN_MAKE) check-clock-tree check-reset-tree check-liberty scan-shift xprop
 
 # the patch's new bench runs against the base RTL, where each must fail with its own
 # message, and against the patched copy, where each must pass; the list beside the

@@ -31,19 +31,19 @@ addax_mep_density,timed_endpoints,77993
 addax_mep_density,wire_length_um,6.68191e+06
 addax_mep_eco,bench_passthrough_cycles,3
 addax_mep_eco,bench_segment_cycles,7488
-addax_mep_eco,cell_area_um2,2.08375e+06
+addax_mep_eco,cell_area_um2,2.12839e+06
 addax_mep_eco,core_area_um2,5.4749e+06
 addax_mep_eco,die_area_um2,5.67642e+06
-addax_mep_eco,excepted_endpoints,454
-addax_mep_eco,exceptions,11
-addax_mep_eco,hold_slack_ns,0.079084
+addax_mep_eco,excepted_endpoints,684
+addax_mep_eco,exceptions,13
+addax_mep_eco,hold_slack_ns,0.093952
 addax_mep_eco,max_delays_ns,8
 addax_mep_eco,period_ns,8
-addax_mep_eco,power_mw,104.019
-addax_mep_eco,setup_slack_ns,0.704813
-addax_mep_eco,synth_cells,97657
-addax_mep_eco,timed_endpoints,77965
-addax_mep_eco,wire_length_um,6.07009e+06
+addax_mep_eco,power_mw,106.417
+addax_mep_eco,setup_slack_ns,0.711942
+addax_mep_eco,synth_cells,97718
+addax_mep_eco,timed_endpoints,77996
+addax_mep_eco,wire_length_um,6.68354e+06
 addax_pair,bench_pair_passthrough_cycles,6
 addax_pair,cell_area_um2,6245.16
 addax_pair,core_area_um2,1.18648e+07

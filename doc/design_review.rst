@@ -349,3 +349,78 @@ began, and corrected.
      - The ECO stage refills with the base's fill masters, decaps included.
      - the density configuration's run on the next ECO's stream
      - open
+
+Release 2.1 plan review
+-----------------------
+
+The plan for release 2.1, STATUS bit 3 (``PPS_SEEN``) added by a metal-only
+ECO on the spare cells of release 2.0, was reviewed against the landed
+release 2.0 before the work began, and corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Plan review 19, shift hold from ``axi_clk`` into the used spare
+       flip-flop. The clear of the bit starts at ``axi_clk`` registers, and
+       in shift both clocks run in phase at 20 ns. The base constraints drop
+       hold between them only into the data pins of scan flip-flops, so the
+       spare ``dfrbpq`` gets a hold check of about 1 ns that no spare can
+       pad.
+     - high
+     - The ECO's own constraints (``constraints/addax_mep_pps.sdc``), read
+       after the base's in shift only, drop hold from ``axi_clk`` into the
+       data input of the one clocked spare flip-flop. It is in no chain,
+       and its one load is not captured while ``scan_en`` is 1. The base
+       constraints are unchanged.
+     - the ECO configuration's ``slack``, ``sdc``, ``exceptions`` and
+       ``crossings`` in shift
+     - passes: shift hold +0.094 ns at fast, the one exception taken by
+       the ECO configuration's checks
+   * - Plan review 20, the nearest clock or reset net is at the fan-out
+       limit. Reset leaves and clock leaves hold eight sinks, so joining the
+       nearest gives nine, and a stub and pin add about 25 ps against 37 ps
+       of skew headroom.
+     - high
+     - The ECO stage takes an ungated ``clk`` leaf of at most seven sinks
+       whose latest sink, with 30 ps added, keeps the skew within 0.6 ns at
+       every corner, and a net of the control region's reset tree with at
+       most seven loads. It stops if none fits, and the spare group is the
+       one nearest both.
+     - the ECO configuration's ``electrical`` and ``clocks``, ``make
+       eco-own-checks`` (clock tree check on the ECO's layout)
+     - passes: a leaf of 6 sinks and a reset net of 7 loads; skew 0.563 ns at slow as in release 2.0
+   * - Plan review 21, the floorplan and scan check fails on the ECO's
+       layout. It marks a group broken when an input leaves its tie or an
+       output drives a net, and counts that group's flip-flop as unscanned.
+     - medium
+     - The ECO writes its list of used spares. The check accepts exactly
+       those, requires every other cell of a used group to stay tied,
+       reports the used flip-flop by name, and still fails any other broken
+       group.
+     - ``make eco-check-floorplan``, ``make eco-check-floorplan-selftest``
+       (an unlisted spare's input moved, the flip-flop left off the list, an
+       untouched spare added to it)
+     - passes; the self-test fails the check on each of its three bad inputs
+   * - Plan review 22, the rerouted-net goal is below the edit's own count.
+       One group needs several existing nets, the tie nets that lose pins
+       and the new nets, so a goal of 16 leaves no room.
+     - medium
+     - The goal is the edit list's own count, tie nets included, given in
+       the run record before the run: 18 nets.
+     - the ECO configuration's ``frozen`` and ``goals``
+     - passes: 18 nets rerouted, goal 18
+   * - Plan review 23, new tests that pass on release 2.0's RTL. Bit 3 is
+       constant 0 there, so a reset test or a plain clear test passes, and
+       the first-failure target took one test.
+     - low
+     - Each new test first sees the bit set after a pulse, and ``make
+       eco-bench-first`` runs each test against the base RTL with its own
+       expected message and on the patched copy for a pass.
+     - ``make eco-bench-first``
+     - passes; each of the five runs fails on release 2.0 with its own message

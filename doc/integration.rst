@@ -213,6 +213,17 @@ macro. A chain stays in one clock domain or changes domain only through a
 lockup latch, and no chain ends on the first stage of a synchronizer. The
 114 spare flip-flops are in no chain.
 
+From release 2.1 one of them, ``spare_12_6_flop``, is the ``PPS_SEEN``
+register (``STATUS`` bit 3), the one functional flip-flop outside the scan
+chains. It is clocked by ``clk``, reset by the core reset and held at 0 while
+``rst_n`` is low. Scan can neither load nor observe it. Its one load is the
+read-back into ``u_regs.rsp_rdata[3]``, a scan flip-flop, so after a scan
+load and a capture cycle with ``scan_en`` at 0 that flip-flop can take an
+unknown value. Test generation must treat the register as an uncontrolled
+source and mask that capture, or clear the register by a core reset before
+capture. The release's shift constraints drop hold from ``axi_clk`` into its
+data input, since its load is not captured while ``scan_en`` is 1.
+
 In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
 ``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
@@ -267,8 +278,32 @@ is one abutted run of 14 cells named ``spare_<row>_<column>_<cell>``: two
 and two tie-low cells. Every input is tied, the flip-flop's clock included,
 and no output drives a load. The cells are fixed and in no scan chain. The
 hand-off's ``addax_mep_spares.csv`` lists each cell with its master, place
-and orientation. An ECO cuts a spare input from its tie net and joins it to
-the function's net on the metal layers alone.
+and orientation, the reset region of the function flip-flop nearest the
+group, and whether the cell is free or used. An ECO cuts a spare input from
+its tie net and joins it to the function's net on the metal layers alone.
+
+Release 2.1 uses eight cells of group ``spare_12_6`` (the ``mux2``, both
+``nand2``, both ``inv``, the ``o21ai``, the ``a21oi`` and the flip-flop) for
+``PPS_SEEN``, and its tie-high cell, which has lost all its loads, keeps its
+net without one. The group's two ``nor2`` cells, its ``buf_4`` and its
+tie-low cells stay tied as before. The hand-off's
+``addax_mep_used_spares.csv`` lists the used cells with their function. Of
+the 114 groups, 113 are whole:
+
+=========================== ======= ============ ==========
+region of the nearest flop  groups  whole groups free cells
+=========================== ======= ============ ==========
+``control``                 38      38           532
+``lanes_high``              37      37           518
+``lanes_low``               26      26           364
+``ring``                    11      10           145
+``profile``                 2       2            28
+all                         114     113          1,587
+=========================== ======= ============ ==========
+
+The regions are those of the core reset's distribution registers, from the
+spare list of the release's layout (``make eco-handoff``). The groups in
+the margins and the spine count with the region of the nearest register.
 
 Hand-off views
 --------------
@@ -279,7 +314,10 @@ manifest (``manifest.json``, and ``manifest.txt`` to read). The manifest
 gives the commit, each file with its size and SHA-256 checksum, the spare
 groups and cells, and the verdict of the macro's sign-off where its report
 was run on the same layout, stream and netlist. Release 1.1's set is built
-from its own commit (74a0f8f) with ``make handoff`` there. The views
+from its own commit (74a0f8f) with ``make handoff`` there. Release 2.1's
+set is built by ``make eco-handoff`` in ``build/handoff_eco/``, from the
+ECO's layout and views, with the list of used spares and the ECO's
+constraints in its shift view. The views
 come from the routed database, one timing session a corner, from
 constraints without the driving-cell lines.
 
@@ -302,7 +340,9 @@ pin list         ``addax_mep_pins.csv``, one row a pin, written from the routed 
                  direction, bit, edge, layer, x and y offset of the pin centre from the die
                  origin, clock, clock edge and port budget
 spare list       ``addax_mep_spares.csv``, one row a spare cell: group, instance, master,
-                 x and y of its origin and orientation
+                 x and y of its origin, orientation, region and state (free or used)
+used spares      ``addax_mep_used_spares.csv``, from release 2.1, one row a spare cell
+                 that the ECO uses: instance, master and function
 ================ ===================================================================
 
 ``make check-liberty`` compares every port's arcs of each model with the

@@ -3,7 +3,50 @@ Addax-MEP release notes
 
 Each release of ``addax_mep`` is a commit, signed off by the whole sign-off
 on a fresh clone of that commit. Releases 1.0 and 1.1 stay buildable from
-their commits.
+their commits, and the head builds release 2.0 and, from it, release 2.1.
+
+Release 2.1
+-----------
+
+Release 2.1 of ``addax_mep`` adds ``STATUS`` bit 3, ``PPS_SEEN``, by a
+metal-only ECO on the routed layout of release 2.0, the first use of its
+spare cells. The bit is set by every ``clk`` edge that samples ``tb_pps_in``
+high, cleared by a write of 1 to bit 3 and by ``rst_n``, and a pulse wins
+over a clearing write in the same cycle (Addax-MEP interface manual,
+Registers). Bring-up software reads it in each copy to find a break in the
+pulse's path from west to east.
+
+* The RTL, bench, model, model tests and interface manual change by
+  ``eco/pps_seen.patch``, which make applies to a copy, so that the head
+  still builds release 2.0 exactly.
+* The ECO uses eight cells of spare group ``spare_12_6`` and changes no
+  cell, place or size. Only Via1, Metal2, Via2 and Metal3 change; the base
+  layers, cell fill, decaps, device fill and every wire and via from Via3
+  up are release 2.0's (run record Release 2.1: the PPS seen ECO).
+* ``spare_12_6_flop`` is the ``PPS_SEEN`` register, a functional flip-flop
+  in no scan chain (Addax-MEP integration, Scan). The release's shift
+  constraints add one exception, hold from ``axi_clk`` into its data input.
+* The hand-off adds ``addax_mep_used_spares.csv``, and the spare list gives
+  each group's region and each cell's state.
+
+Release 2.1 has no release commit yet. Its figures come from the ECO
+configuration's whole run at commit 7cb81cf (``signoff run
+signoff/addax_mep_eco.toml --record``) and the project's own checks on its
+layout (run record Release 2.1: the PPS seen ECO).
+
+* Signed off: the ECO's configuration, SIGNOFF PASS, 30 passed. No cell is
+  added, removed, resized or moved, 18 nets are rerouted (goal 18), and the
+  frozen check finds no change in the base layers or on Via3 to TopMetal1.
+  Setup +0.712 ns, hold +0.094 ns, shift setup +7.641 ns, static drop 0.05%
+  and power 106.4 mW equal release 2.0's.
+* The project's own checks pass on the ECO's layout: skew 0.563 ns with the
+  SRAM pins, 4 reset buffers in series, Liberty within 13 ps, and the
+  floorplan check accepts the nine listed spares.
+* Open: the pair on the ECO's copies, SIGNOFF OPEN on its two ``tool:``
+  port-budget items alone (29 passed), setup +0.927 ns, hold +0.169 ns;
+  ``make pair-flat-timing`` within 20 ps.
+* Not yet run: the whole ``make signoff`` on a fresh clone, the ECO's
+  density configuration and the ECO configuration at the release bars (``--release``), whose run had not ended when this was written.
 
 Release 2.0
 -----------

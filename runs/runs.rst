@@ -63,6 +63,9 @@ release 2.0 (8e1256f), macro, fresh clone    57      signoff  +0.712   0       +
 release 2.0 (8e1256f), macro, release bars   57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_0_drop
 release 2.0 (8e1256f), density               57      signoff  +0.712   0       +0.094   0     TM2.c  signoff_release_2_0_drop
 release 2.0 (8e1256f), pair                  57      signoff  +0.932   0       +0.169   0     0      signoff_release_2_0_drop
+2.1 ECO, sign-off subset, tie net removed    57      signoff  +0.712   0       +0.094   0     n/a    eco_pps_seen
+2.1 ECO configuration, whole, 7cb81cf        57      signoff  +0.712   0       +0.094   0     0      eco_pps_seen
+2.1 pair on the ECO copies, 7cb81cf          57      signoff  +0.927   0       +0.169   0     0      eco_pps_seen
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -75,7 +78,7 @@ whole runs counts both the router's markers and the kit's deck.
 
 ``signoff.csv`` holds the main figures of release 2.0's macro, its density
 configuration and the pair as the sign-off command wrote them with
-``--record`` in the whole run of the record ``signoff_release_2_0_drop``, and the
-rows of release 1.1's ECO from the run of ``signoff_release_1_1``, whose
-configuration has left the head. The record check compares later runs with
-it.
+``--record`` in the whole run of the record ``signoff_release_2_0_drop``, and
+the rows of release 2.1's ECO configuration from its whole run of the record
+``eco_pps_seen``, which took the place of release 1.1's ECO rows of that
+name. The record check compares later runs with it.

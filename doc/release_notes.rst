@@ -45,8 +45,10 @@ layout (run record Release 2.1: the PPS seen ECO).
 * Open: the pair on the ECO's copies, SIGNOFF OPEN on its two ``tool:``
   port-budget items alone (29 passed), setup +0.927 ns, hold +0.169 ns;
   ``make pair-flat-timing`` within 20 ps.
-* Not yet run: the whole ``make signoff`` on a fresh clone, the ECO's
-  density configuration and the ECO configuration at the release bars (``--release``), whose run had not ended when this was written.
+* At the release bars (``signoff run signoff/addax_mep_eco.toml
+  --release``): SIGNOFF PASS, 31 passed, record 17 of 17.
+* Not yet run: the whole ``make signoff`` on a fresh clone and the ECO's
+  density configuration.
 
 Release 2.0
 -----------

@@ -189,7 +189,7 @@ hold +0.169 ns, 213.1 mW, and its record check passed 16 of 16 against
 release 2.0's pair. ``make pair-flat-timing`` agreed with the models within
 20 ps in every group.
 
-``make eco-handoff`` wrote 17 files to ``build/handoff_eco``, the 16 of
+``make eco-handoff`` at commit c432fc7 wrote 17 files to ``build/handoff_eco``, clean, the 16 of
 release 2.0's set and ``addax_mep_used_spares.csv``, with the verdict PASS
 from the ECO configuration's report, whose layout, stream and netlist are
 the set's.
@@ -200,11 +200,13 @@ it: the layout line took 2,407 s (``ci-flow`` 1,574 s, with the ECO stage
 and its views ahead of the pair), and the function line 2,347 s, of which
 ``eco-bench-first`` took 1,006 s.
 
-``signoff run signoff/addax_mep_eco.toml --release -j 8`` was started in
-the same folder after the pair's run. It had passed every check up to
-``sdc`` (including ``frozen``, ``placement`` and ``antenna``) and was still
-in its DRC when this record was written, so the release bars of 2.1 are not
-on record.
+The release bars were run in the same folder after the pair::
+
+    signoff run signoff/addax_mep_eco.toml --release -j 8     2,924 s, exit 0
+
+``SIGNOFF PASS addax_mep_eco: 31 passed; not applicable: rebuilt, levels,
+faults``, with ``record`` 17 of 17 against the rows that the whole run
+wrote.
 
 What failed on the way
 ----------------------

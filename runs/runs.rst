@@ -66,6 +66,7 @@ release 2.0 (8e1256f), pair                  57      signoff  +0.932   0       +
 2.1 ECO, sign-off subset, tie net removed    57      signoff  +0.712   0       +0.094   0     n/a    eco_pps_seen
 2.1 ECO configuration, whole, 7cb81cf        57      signoff  +0.712   0       +0.094   0     0      eco_pps_seen
 2.1 pair on the ECO copies, 7cb81cf          57      signoff  +0.927   0       +0.169   0     0      eco_pps_seen
+2.1 ECO configuration, release bars          57      signoff  +0.712   0       +0.094   0     0      eco_pps_seen
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.

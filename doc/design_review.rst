@@ -348,7 +348,10 @@ began, and corrected.
      - low
      - The ECO stage refills with the base's fill masters, decaps included.
      - the density configuration's run on the next ECO's stream
-     - open
+       (``signoff run signoff/addax_mep_eco_density.toml``, release 2.1)
+     - passes for release 2.1: OPEN on TM2.c alone, Activ 38.57% as in
+       release 2.0, since that ECO moves no cell and keeps the base's fill
+       and decaps; the refill itself was not needed and has not run
 
 Release 2.1 plan review
 -----------------------

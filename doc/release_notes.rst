@@ -29,26 +29,27 @@ pulse's path from west to east.
 * The hand-off adds ``addax_mep_used_spares.csv``, and the spare list gives
   each group's region and each cell's state.
 
-Release 2.1 has no release commit yet. Its figures come from the ECO
-configuration's whole run at commit 7cb81cf (``signoff run
-signoff/addax_mep_eco.toml --record``) and the project's own checks on its
-layout (run record Release 2.1: the PPS seen ECO).
+Release 2.1 is commit 35a0fcc. Its figures come from one whole ``make -k
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, with ``make
+eco-handoff`` and the release bars run there after it (run record Release
+2.1: whole sign-off on a fresh clone).
 
-* Signed off: the ECO's configuration, SIGNOFF PASS, 30 passed. No cell is
-  added, removed, resized or moved, 18 nets are rerouted (goal 18), and the
+* Signed off: the ECO's configuration, SIGNOFF PASS, 30 passed, and
+  SIGNOFF PASS at the release bars (31 passed, record 17 of 17). No cell is added,
+  removed, resized or moved, 18 nets are rerouted (goal 18), and the
   frozen check finds no change in the base layers or on Via3 to TopMetal1.
   Setup +0.712 ns, hold +0.094 ns, shift setup +7.641 ns, static drop 0.05%
   and power 106.4 mW equal release 2.0's.
 * The project's own checks pass on the ECO's layout: skew 0.563 ns with the
   SRAM pins, 4 reset buffers in series, Liberty within 13 ps, and the
   floorplan check accepts the nine listed spares.
+* Open: the ECO's density configuration, SIGNOFF OPEN on TM2.c alone
+  (29 passed), the chip's TopMetal2; Activ 38.57% as in release 2.0.
 * Open: the pair on the ECO's copies, SIGNOFF OPEN on its two ``tool:``
-  port-budget items alone (29 passed), setup +0.927 ns, hold +0.169 ns;
-  ``make pair-flat-timing`` within 20 ps.
-* At the release bars (``signoff run signoff/addax_mep_eco.toml
-  --release``): SIGNOFF PASS, 31 passed, record 17 of 17.
-* Not yet run: the whole ``make signoff`` on a fresh clone and the ECO's
-  density configuration.
+  port-budget items alone (28 passed), setup +0.927 ns, hold +0.169 ns;
+  ``make pair-flat-timing`` within 21 ps.
+* The hand-off (``make eco-handoff``) holds 17 files, release 2.0's 16 and
+  ``addax_mep_used_spares.csv``, from a clean checkout of 35a0fcc.
 
 Release 2.0
 -----------

@@ -208,6 +208,11 @@ The release bars were run in the same folder after the pair::
 faults``, with ``record`` 17 of 17 against the rows that the whole run
 wrote.
 
+The whole ``make signoff`` on a fresh clone of the release commit, 35a0fcc,
+with ``make eco-handoff`` and the release bars after it, is the run record
+Release 2.1: whole sign-off on a fresh clone. Its runs wrote every figure of
+the runs above again without a change.
+
 What failed on the way
 ----------------------
 

@@ -67,6 +67,12 @@ release 2.0 (8e1256f), pair                  57      signoff  +0.932   0       +
 2.1 ECO configuration, whole, 7cb81cf        57      signoff  +0.712   0       +0.094   0     0      eco_pps_seen
 2.1 pair on the ECO copies, 7cb81cf          57      signoff  +0.927   0       +0.169   0     0      eco_pps_seen
 2.1 ECO configuration, release bars          57      signoff  +0.712   0       +0.094   0     0      eco_pps_seen
+2.0 macro in 2.1's whole run (35a0fcc)       57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_1
+2.0 density in 2.1's whole run (35a0fcc)     57      signoff  +0.712   0       +0.094   0     TM2.c  signoff_release_2_1
+release 2.1 (35a0fcc), ECO, fresh clone      57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_1
+release 2.1 (35a0fcc), ECO density           57      signoff  +0.712   0       +0.094   0     TM2.c  signoff_release_2_1
+release 2.1 (35a0fcc), pair                  57      signoff  +0.927   0       +0.169   0     0      signoff_release_2_1
+release 2.1 (35a0fcc), ECO, release bars     57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_1
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -77,9 +83,12 @@ release 2.0 (8e1256f), pair                  57      signoff  +0.932   0       +
 the first synthesis and 2.08 mm2 routed at 57 lanes. The DRC column of the
 whole runs counts both the router's markers and the kit's deck.
 
-``signoff.csv`` holds the main figures of release 2.0's macro, its density
+``signoff.csv`` held the main figures of release 2.0's macro, its density
 configuration and the pair as the sign-off command wrote them with
 ``--record`` in the whole run of the record ``signoff_release_2_0_drop``, and
 the rows of release 2.1's ECO configuration from its whole run of the record
 ``eco_pps_seen``, which took the place of release 1.1's ECO rows of that
-name. The record check compares later runs with it.
+name. The whole run of the record ``signoff_release_2_1`` wrote them all
+again without a change, added the rows of the ECO's density configuration,
+and wrote the pair's rows from the pair on the ECO's copies (setup +0.927
+ns). The record check compares later runs with it.

@@ -44,17 +44,32 @@ addax_mep_eco,setup_slack_ns,0.711942
 addax_mep_eco,synth_cells,97718
 addax_mep_eco,timed_endpoints,77996
 addax_mep_eco,wire_length_um,6.68354e+06
+addax_mep_eco_density,bench_passthrough_cycles,3
+addax_mep_eco_density,bench_segment_cycles,7488
+addax_mep_eco_density,cell_area_um2,2.12839e+06
+addax_mep_eco_density,core_area_um2,5.4749e+06
+addax_mep_eco_density,die_area_um2,5.67642e+06
+addax_mep_eco_density,excepted_endpoints,684
+addax_mep_eco_density,exceptions,13
+addax_mep_eco_density,hold_slack_ns,0.093952
+addax_mep_eco_density,max_delays_ns,8
+addax_mep_eco_density,period_ns,8
+addax_mep_eco_density,power_mw,106.417
+addax_mep_eco_density,setup_slack_ns,0.711942
+addax_mep_eco_density,synth_cells,97718
+addax_mep_eco_density,timed_endpoints,77996
+addax_mep_eco_density,wire_length_um,6.68354e+06
 addax_pair,bench_pair_passthrough_cycles,6
-addax_pair,cell_area_um2,6245.16
+addax_pair,cell_area_um2,6259.68
 addax_pair,core_area_um2,1.18648e+07
 addax_pair,die_area_um2,1.19114e+07
 addax_pair,excepted_endpoints,8
 addax_pair,exceptions,7
 addax_pair,hold_slack_ns,0.168729
-addax_pair,max_delays_ns,12.9099
+addax_pair,max_delays_ns,12.9097
 addax_pair,period_ns,8
-addax_pair,power_mw,213.111
-addax_pair,setup_slack_ns,0.932381
+addax_pair,power_mw,213.144
+addax_pair,setup_slack_ns,0.927342
 addax_pair,synth_cells,0
 addax_pair,timed_endpoints,828
-addax_pair,wire_length_um,27506.6
+addax_pair,wire_length_um,27508.7

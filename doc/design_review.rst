@@ -255,7 +255,7 @@ ECO on its routed layout.
        seconds of records carry one count.
      - medium
      - A pulse that takes a pending load clears it (one gate on the pending
-       flag), so each written value is taken by exactly one pulse. A write
+       flag), so no written value is taken by two pulses. A write
        whose flag rises at a pulse with no load pending still waits for the
        next pulse.
      - ``+test=pps`` (a second write with its flag on each edge from two

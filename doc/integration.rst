@@ -162,8 +162,9 @@ length of a second, and it belongs to the next second.
 that copy's next pulse. Software must finish the writes to all four copies
 before the pulse, away from it, and can check bit 2 of ``STATUS`` (seconds
 load pending) in each copy. A write that meets the pulse is described in the
-Addax-MEP interface, section Requests that meet. From release 1.1 each written
-value is taken by exactly one pulse. Release 1.0 took a value twice when a
+Addax-MEP interface, section Requests that meet. From release 1.1 no written
+value is taken by two pulses, and a later write replaces a value that no
+pulse has taken. Release 1.0 took a value twice when a
 second write's pending flag rose at the pulse that took the first. Records
 carry the time-valid bit clear until the copy has taken a loaded second.
 

@@ -108,7 +108,8 @@ is the segment step of ``CONFIG`` (1 at 57 lanes).
      - Each segment is still correlated over the 832 symbols from its own
        sync word, so neighbouring segments overlap or leave symbols out.
    * - segment syncs faster than the correlation follows
-     - Up to four correlated segments wait in a queue. A segment that finds
+     - A segment stays in the queue of four until its last pass ends, so up
+       to three wait behind the one that is correlated. A segment that finds
        the queue full is not correlated and counts as an overrun.
    * - field sync late
      - Segments with ``m + K`` above 313 are not correlated. The field
@@ -252,8 +253,9 @@ is discarded.
 
 After a closing beat, after every cycle with ``chain_in_active`` low and
 after the copy's own reset, the copy takes upstream beats and discards them
-until one carries ``first``. ``chain_in_ready`` stays high while
-``chain_in_active`` is low, so a beat offered then is taken and discarded.
+until one carries ``first``. ``chain_in_ready`` is high whenever the input
+skid buffer is empty and no closing beat waits, so a beat offered while
+``chain_in_active`` is low is taken and discarded.
 The tail of a cut record is never forwarded.
 
 A receiver tells a cut record by its last beat. A whole record ends with
@@ -266,7 +268,8 @@ Registers
 Registers are 32 bits wide at word addresses, and address bits 1:0 are
 ignored. Byte strobes and the protection bits are ignored as well, so a
 write sets the whole register. A read of an unmapped address returns 0 and a
-write to it is ignored, both with OKAY. A write to a read-only register or to
+write to it is ignored, both with OKAY. Bits that the table does not name
+read 0, and writes to them are ignored. A write to a read-only register or to
 the history is answered with OKAY and changes nothing. All registers belong
 to the ``clk`` domain and are cleared by ``rst_n`` alone.
 
@@ -405,7 +408,8 @@ Requests that meet
        ``w + 1`` with no load pending steps the seconds by one and leaves the
        load pending for the next pulse. If a load from an earlier write is
        pending, the pulse at ``w + 1`` takes the new value and clears the
-       pending load, so each written value is taken by exactly one pulse.
+       pending load. No written value is taken by two pulses, and a later
+       write replaces a value that no pulse has taken.
        Release 1.0 differs in that case only. Its pulse leaves the load
        pending, and the next pulse takes the same value again. Software
        writes ``SECONDS_NEXT`` once a second, well away from the pulse, and
@@ -463,8 +467,9 @@ function.
        ``tb_pps_out`` keeps passing the pulse. The slave can still accept a
        transfer on the first two ``axi_clk`` edges after ``rst_n`` falls, and
        accepts none from the third until the core is out of reset and that
-       has reached ``axi_clk``. A transfer accepted and not yet answered ends
-       with SLVERR. The release is given edge by edge below.
+       has reached ``axi_clk``. A transfer without a response by the second
+       ``axi_clk`` edge after ``rst_n`` falls is answered with SLVERR and
+       RDATA 0. The release is given edge by edge below.
    * - ``axi_rst_n``
      - Clears the ``axi_clk`` domain and, through its synchronizer, the
        core's end of the register handshake. Register contents, the data

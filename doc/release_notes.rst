@@ -172,8 +172,8 @@ Release 1.1
 -----------
 
 Release 1.1 of ``addax_mep`` is commit 74a0f8f. It changes one rule of the
-timebase: a pulse that takes a pending seconds load clears it, so each value
-written to ``SECONDS_NEXT`` is taken by exactly one pulse. Release 1.0 took
+timebase: a pulse that takes a pending seconds load clears it, so no value
+written to ``SECONDS_NEXT`` is taken by two pulses. Release 1.0 took
 a value twice when a second write's pending flag rose at the pulse that took
 the first (Addax-MEP interface, Requests that meet; review table, Release
 1.1). The change is made as a functional ECO on release 1.0's routed

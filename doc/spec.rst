@@ -172,7 +172,7 @@ ring at 16 lanes. The reference model applies the same rule.
 A pass starts once every symbol that it reads is in the ring: the segment's
 symbols ``s`` to ``s + 831`` for the reference and ``s + L0 - 43`` to
 ``s + 831 + L0 + LANES - 44`` for the samples, where ``L0`` is the pass's
-first lag. The window is a shift register of ``LANES`` samples that moves
+first lag. A field sync segment's passes also wait for symbol ``s + 831``. The window is a shift register of ``LANES`` samples that moves
 one lane a cycle and takes one ring read a cycle. At pass cycle ``n`` = ``LANES``
 the window holds exactly the next pass's starting samples, and a snapshot
 into the shadow window lets that pass start with no fill. The first pass of a
@@ -188,8 +188,10 @@ ring: ``s - 43`` for a segment's first pass (its fill), ``s + L0 - 43`` for
 a later pass of a field sync segment or with ``L0 < 43``, and ``s`` for a
 later pass of a data segment. A pass reads the ring faster than capture
 writes it, so a pass that starts in time also ends in time. Segments chosen
-for correlation wait in a queue of four, and a segment that finds the queue
-full is not correlated. Either event sets the sticky status bit and the
+for correlation wait in a queue of four. A segment stays in the queue of four
+until its last pass ends, so up to three wait behind the one that is
+correlated. A segment that finds the queue full is not correlated. Either
+event sets the sticky status bit and the
 overrun flag of the segment's field, and the passes run on. With fields of
 313 segments at the nominal rate no overrun occurs at any allowed
 ``LANES``: at 16 lanes the last pass of a segment starts about 20 symbols

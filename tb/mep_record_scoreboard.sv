@@ -206,7 +206,7 @@ module mep_record_scoreboard #(
 
   // one edge of the seconds, with load_value standing for SECONDS_NEXT before the edge
   // A pulse that takes a pending load clears it, even when a later write raises the
-  // pending flag at the same edge, so each written value is taken by one pulse only.
+  // pending flag at the same edge, so no written value is taken by two pulses.
   function automatic void step_seconds(input bit pulse, input bit flag);
     if (pulse) begin
       if (load_pending) begin

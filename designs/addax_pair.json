@@ -1,36 +1,36 @@
 {
   "top": "addax_pair",
   "files": [
-    "build/addax_mep_eco/src/rtl/mep_sync.sv",
-    "build/addax_mep_eco/src/rtl/mep_reset_sync.sv",
-    "build/addax_mep_eco/src/rtl/mep_reset_dist.sv",
-    "build/addax_mep_eco/src/rtl/mep_clock_gate.sv",
-    "build/addax_mep_eco/src/rtl/mep_sram_2p.sv",
-    "build/addax_mep_eco/src/rtl/mep_sram_1p.sv",
-    "build/addax_mep_eco/src/rtl/mep_kernel_rom.sv",
-    "build/addax_mep_eco/src/rtl/mep_capture.sv",
-    "build/addax_mep_eco/src/rtl/mep_ring.sv",
-    "build/addax_mep_eco/src/rtl/mep_refgen.sv",
-    "build/addax_mep_eco/src/rtl/mep_scheduler.sv",
-    "build/addax_mep_eco/src/rtl/mep_lane.sv",
-    "build/addax_mep_eco/src/rtl/mep_lanes.sv",
-    "build/addax_mep_eco/src/rtl/mep_profile.sv",
-    "build/addax_mep_eco/src/rtl/mep_corr_sequencer.sv",
-    "build/addax_mep_eco/src/rtl/mep_correlator.sv",
-    "build/addax_mep_eco/src/rtl/mep_divider.sv",
-    "build/addax_mep_eco/src/rtl/mep_pursuit_multiplier.sv",
-    "build/addax_mep_eco/src/rtl/mep_pursuit.sv",
-    "build/addax_mep_eco/src/rtl/mep_isqrt.sv",
-    "build/addax_mep_eco/src/rtl/mep_cordic.sv",
-    "build/addax_mep_eco/src/rtl/mep_tracker.sv",
-    "build/addax_mep_eco/src/rtl/mep_history.sv",
-    "build/addax_mep_eco/src/rtl/mep_timebase.sv",
-    "build/addax_mep_eco/src/rtl/mep_record.sv",
-    "build/addax_mep_eco/src/rtl/mep_chain.sv",
-    "build/addax_mep_eco/src/rtl/mep_axi.sv",
-    "build/addax_mep_eco/src/rtl/mep_regs.sv",
-    "build/addax_mep_eco/src/rtl/addax_mep.sv",
-    "build/addax_mep_eco/src/rtl/addax_pair.sv"
+    "rtl/mep_sync.sv",
+    "rtl/mep_reset_sync.sv",
+    "rtl/mep_reset_dist.sv",
+    "rtl/mep_clock_gate.sv",
+    "rtl/mep_sram_2p.sv",
+    "rtl/mep_sram_1p.sv",
+    "rtl/mep_kernel_rom.sv",
+    "rtl/mep_capture.sv",
+    "rtl/mep_ring.sv",
+    "rtl/mep_refgen.sv",
+    "rtl/mep_scheduler.sv",
+    "rtl/mep_lane.sv",
+    "rtl/mep_lanes.sv",
+    "rtl/mep_profile.sv",
+    "rtl/mep_corr_sequencer.sv",
+    "rtl/mep_correlator.sv",
+    "rtl/mep_divider.sv",
+    "rtl/mep_pursuit_multiplier.sv",
+    "rtl/mep_pursuit.sv",
+    "rtl/mep_isqrt.sv",
+    "rtl/mep_cordic.sv",
+    "rtl/mep_tracker.sv",
+    "rtl/mep_history.sv",
+    "rtl/mep_timebase.sv",
+    "rtl/mep_record.sv",
+    "rtl/mep_chain.sv",
+    "rtl/mep_axi.sv",
+    "rtl/mep_regs.sv",
+    "rtl/addax_mep.sv",
+    "rtl/addax_pair.sv"
   ],
   "inc": [],
   "clocks": [
@@ -65,13 +65,13 @@
   "bench": {
     "top": "addax_pair_tb",
     "files": [
-      "build/addax_mep_eco/src/tb/addax_pair_tb.sv"
+      "tb/addax_pair_tb.sv"
     ],
     "inc": [
-      "build/addax_mep_eco/src/tb"
+      "tb"
     ],
     "data": [
-      "build/addax_mep_eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/addax_mep_eco/src/model/addax_model.py",
+  "model": "model/addax_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

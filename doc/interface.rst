@@ -155,13 +155,18 @@ time valid      1     0     set by a pulse that takes a pending load, cleared on
 load pending    1     0     set by a write of ``SECONDS_NEXT``, cleared by the pulse
                             that takes it, also when a new write would set it at that
                             pulse (release 1.0 kept it set then)
+PPS seen        1     0     set, otherwise held until a write of 1 to ``STATUS`` bit 3
+                            clears it
 =============== ===== ===== ======================================================
 
 If edge ``e_p`` samples ``tb_pps_in`` high, the cycle count after edge ``e``
 is ``e - e_p`` until the next pulse or the hold. After a core reset both
 counts are 0, and the cycle count steps from the first edge out of reset.
-``SECONDS`` reads the seconds count, and ``STATUS`` bits 1 and 2 read the
-time-valid bit and the pending load.
+``SECONDS`` reads the seconds count, and ``STATUS`` bits 1 to 3 read the
+time-valid bit, the pending load and the PPS-seen bit. Software can clear
+bit 3 and read it again after more than a second to check that the pulse
+reaches the copy. A pulse at an edge at which the core is in reset, up to
+and including E3 of its release (section Resets), is not recorded.
 
 A field's stamp is the seconds count, the cycle count and the time-valid bit
 as they stand after the edge that samples the field's field sync word. The
@@ -284,7 +289,8 @@ address name                type   reset       contents
 0x0014  ``THRESHOLD_HI``    RW     0           power threshold, bits 63:32
 0x0018  ``TRACK_GATE``      RW     16          13:0 pairing gate in sixteenths of a symbol
 0x001C  ``SECONDS_NEXT``    RW     0           seconds taken at the next pulse after a write
-0x0020  ``STATUS``          RO/W1C 0           0 overrun (sticky, write 1 to clear), 1 time valid, 2 seconds load pending
+0x0020  ``STATUS``          RO/W1C 0           0 overrun (sticky, write 1 to clear), 1 time valid, 2 seconds load pending,
+                                               3 PPS seen (sticky, write 1 to clear)
 0x0024  ``FIELD_COUNT``     RO     0           history field counter
 0x0028  ``DROPPED_FIELDS``  RO     0           field syncs ignored because both banks were owned
 0x002C  ``DROPPED_RECORDS`` RO     0           records dropped at a full record buffer
@@ -416,6 +422,8 @@ Requests that meet
        checks ``STATUS`` bit 2.
    * - ``STATUS`` clear and an overrun in the same cycle
      - The overrun wins and bit 0 stays set.
+   * - ``STATUS`` clear of bit 3 and a pulse in the same cycle
+     - The pulse wins and bit 3 stays set.
    * - counter step and a read of the counter
      - The read returns the value before or after the step, never a mix.
    * - west beat while the copy sends its own record

@@ -406,24 +406,39 @@ CYCLES_MAX = (1 << 27) - 1
 
 
 class Timebase:
-    """Seconds, cycle count, time-valid bit and pending load, one core edge at a time."""
+    """Seconds, cycle count, time-valid bit, pending load and pulse seen, one core edge at a time."""
 
     def __init__(self, release="1.1"):
         if release not in ("1.0", "1.1"):
             raise ModelError(f"unknown release {release}")
         self.release = release
+        self.reset()
+
+    def reset(self):
         self.seconds = 0
         self.cycles = 0
         self.time_valid = False
         self.load_pending = False
         self.seconds_next = 0
         self.flag = False
+        self.pps_seen = False
 
-    def edge(self, pulse=False, write=None):
-        """One edge: pulse is tb_pps_in as sampled, write a SECONDS_NEXT value set at this edge.
+    @property
+    def status(self):
+        """STATUS bits 3 to 1 as read, with bit 0 clear because the model has no overrun."""
+        return int(self.pps_seen) << 3 | int(self.load_pending) << 2 | int(self.time_valid) << 1
 
-        The pending flag of a write rises one edge after SECONDS_NEXT changes.
+    def edge(self, pulse=False, write=None, status=None, in_reset=False):
+        """One edge: pulse is tb_pps_in as sampled, write a SECONDS_NEXT value set at this edge,
+        status a value written to STATUS at this edge, in_reset an edge with the core in reset.
+
+        The pending flag of a write rises one edge after SECONDS_NEXT changes. An edge in
+        reset leaves every register at its reset value, so its pulse is not recorded.
         """
+        if in_reset:
+            self.reset()
+            return
+
         if pulse:
             self.cycles = 0
             if self.load_pending:
@@ -443,6 +458,12 @@ class Timebase:
         self.flag = write is not None
         if write is not None:
             self.seconds_next = write & 0xFFFFFFFF
+
+        # a pulse wins over a clear of bit 3 at the same edge
+        if pulse:
+            self.pps_seen = True
+        elif status is not None and status & 0x8:
+            self.pps_seen = False
 
 
 # whole case

@@ -494,6 +494,7 @@ module addax_mep #(
     .seconds              (tb_seconds),
     .time_valid           (tb_time_valid),
     .load_pending         (tb_load_pending),
+    .pps                  (tb_pps_in),
     .field_count          (field_count),
     .overrun_event        (overrun_event),
     .dropped_field_event  (dropped_field_event),

@@ -22,6 +22,7 @@ module mep_regs #(
   input  logic [31:0] seconds,
   input  logic        time_valid,
   input  logic        load_pending,
+  input  logic        pps,
   input  logic [31:0] field_count,
   input  logic        overrun_event,
   input  logic        dropped_field_event,
@@ -65,6 +66,7 @@ module mep_regs #(
   logic        req_sync;
   logic        history_busy;
   logic        overrun;
+  logic        pps_seen;
   logic [31:0] dropped_fields;
   logic [31:0] dropped_records;
   logic [31:0] history_high;
@@ -100,7 +102,7 @@ module mep_regs #(
       ADDR_THRESHOLD_HI:    read_value = threshold[63:32];
       ADDR_TRACK_GATE:      read_value = {18'd0, track_gate};
       ADDR_SECONDS_NEXT:    read_value = seconds_next;
-      ADDR_STATUS:          read_value = {29'd0, load_pending, time_valid, overrun};
+      ADDR_STATUS:          read_value = {28'd0, pps_seen, load_pending, time_valid, overrun};
       ADDR_FIELD_COUNT:     read_value = field_count;
       ADDR_DROPPED_FIELDS:  read_value = dropped_fields;
       ADDR_DROPPED_RECORDS: read_value = dropped_records;
@@ -220,10 +222,11 @@ module mep_regs #(
     end
   end
 
-  // status and counters, a new overrun wins over a clear in the same cycle
+  // status and counters, a new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun         <= 1'b0;
+      pps_seen        <= 1'b0;
       dropped_fields  <= 32'd0;
       dropped_records <= 32'd0;
     end else begin
@@ -231,6 +234,11 @@ module mep_regs #(
         overrun <= 1'b1;
       end else if (write_status && req_wdata[0]) begin
         overrun <= 1'b0;
+      end
+      if (pps) begin
+        pps_seen <= 1'b1;
+      end else if (write_status && req_wdata[3]) begin
+        pps_seen <= 1'b0;
       end
       if (dropped_field_event) begin
         dropped_fields <= dropped_fields + 32'd1;

@@ -15,10 +15,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "addax_mep"
-lef = "build/addax_mep_eco/views/addax_mep.lef"
-gds = "build/addax_mep_eco/pnr/final.gds"
-lib = { slow = "build/addax_mep_eco/views/addax_mep_slow.lib", typical = "build/addax_mep_eco/views/addax_mep_typ.lib", fast = "build/addax_mep_eco/views/addax_mep_fast.lib" }
-report = "build/signoff/addax_mep_eco/report.json"
+lef = "build/addax_mep/views/addax_mep.lef"
+gds = "build/addax_mep/pnr/final.gds"
+lib = { slow = "build/addax_mep/views/addax_mep_slow.lib", typical = "build/addax_mep/views/addax_mep_typ.lib", fast = "build/addax_mep/views/addax_mep_fast.lib" }
+report = "build/signoff/addax_mep/report.json"
 
 [[mode]]
 name = "func"

@@ -740,6 +740,8 @@ module addax_mep_tb;
       u_axi.read_ok(STATUS, value);
       if (value[0])
         fail("STATUS reports an overrun at the nominal rate");
+      if (value[3] !== u_local.pps_seen)
+        fail($sformatf("STATUS bit 3 is %b after the last field, while the pulses give %b", value[3], u_local.pps_seen));
       if (u_local.missing() != 0 || u_local.skipped != 0)
         fail($sformatf("%0d of %0d records missing", u_local.missing() + u_local.skipped, case_records));
     end else begin
@@ -1734,6 +1736,306 @@ module addax_mep_tb;
       fail("no pulse was sent during a core reset");
   endtask
 
+  // PPS_SEEN, STATUS bit 3
+  // Every run starts with a pulse that must set the bit, so that each fails on a core whose
+  // bit 3 is constant 0, and with its own message.
+  task automatic first_pulse(input string message, output bit seen);
+    logic [31:0] value;
+    u_pps.pulse();
+    u_axi.read_ok(STATUS, value);
+    seen = value[3];
+    if (!seen)
+      fail(message);
+  endtask
+
+  task automatic expect_pps_seen(input bit expected, input string message);
+    logic [31:0] value;
+    u_axi.read_ok(STATUS, value);
+    if (value[3] !== expected)
+      fail(message);
+  endtask
+
+  task automatic run_pps_seen_set();
+    bit seen;
+    bring_up(200.0);
+    u_local.compare = 1'b0;
+    u_axi.expect_read(STATUS, 32'h0, "STATUS before the first pulse");
+    first_pulse("PPS_SEEN clear after a pulse", seen);
+    if (!seen)
+      return;
+    u_axi.expect_read(STATUS, 32'h0000_0008, "STATUS after a pulse without a load");
+
+    // time valid and load pending beside it
+    u_local.seconds_write_begin();
+    write_check(SECONDS_NEXT, 32'h0000_0100);
+    u_local.seconds_written(32'h0000_0100);
+    u_axi.expect_read(STATUS, 32'h0000_000C, "STATUS with a load pending after a pulse");
+    u_pps.pulse();
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after the loading pulse");
+    u_axi.expect_read(SECONDS, 32'h0000_0100, "SECONDS after the loading pulse");
+
+    // overrun beside it, from a field at one symbol a cycle
+    u_stream.set_rate(1, 1);
+    u_stream.play_lead_in(100);
+    u_stream.play_field(8, 1'b0);
+    u_axi.expect_read(STATUS, 32'h0000_000B, "STATUS after an overrun");
+
+    // The overrun can be raised again until the field's last pass, so bit 0 is cleared after it.
+    wait_fields_done(1);
+    u_axi.write_ok(STATUS, 32'h0000_0001);
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after bit 0 is cleared");
+  endtask
+
+  task automatic run_pps_seen_sticky();
+    logic [31:0] value;
+    bit seen;
+    int index;
+    int lost;
+    bring_up(200.0);
+    first_pulse("PPS_SEEN clear after the pulse that the sticky reads follow", seen);
+    if (!seen)
+      return;
+
+    // back-to-back reads
+    lost = 0;
+    for (int k = 0; k < 10; k++) begin
+      u_axi.read_ok(STATUS, value);
+      if (!value[3])
+        lost++;
+    end
+    if (lost != 0)
+      fail($sformatf("PPS_SEEN clear in %0d of 10 back-to-back reads after the pulse", lost));
+
+    // idle time, other registers read and written, and a second pulse
+    for (int k = 0; k < 20; k++) begin
+      wait_cycles($urandom_range(5000, 500));
+      index = $urandom_range(7, 2);
+      write_check(14'(4 * index), $urandom & rw_mask[index]);
+      check_rw_registers("between sticky reads");
+      if (k == 10)
+        u_pps.pulse();
+      u_axi.read_ok(STATUS, value);
+      if (!value[3]) begin
+        fail($sformatf("PPS_SEEN lost before sticky read %0d", k));
+        break;
+      end
+    end
+    wait_cycles(100000);
+    expect_pps_seen(1'b1, "PPS_SEEN lost after 100,000 idle cycles");
+  endtask
+
+  task automatic run_pps_seen_clear();
+    bit seen;
+    bring_up(200.0);
+    first_pulse("PPS_SEEN clear after the pulse before the clearing writes", seen);
+    if (!seen)
+      return;
+
+    // time valid set, so that a write to bit 3 is seen to leave bits 2:0
+    u_local.seconds_write_begin();
+    write_check(SECONDS_NEXT, 32'h0000_0200);
+    u_local.seconds_written(32'h0000_0200);
+    u_pps.pulse();
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after the loading pulse");
+
+    // writes that must leave it
+    u_axi.write_ok(STATUS, 32'h0000_0000);
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after a write of 0");
+    u_axi.write_ok(STATUS, 32'h0000_0007);
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after a write of 1 to bits 2:0");
+    u_axi.write_ok(STATUS, 32'hFFFF_FFF7);
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after a write of 1 to every bit but 3");
+
+    // write one to clear
+    u_axi.write_ok(STATUS, 32'h0000_0008);
+    u_axi.expect_read(STATUS, 32'h0000_0002, "STATUS after a write of 1 to bit 3");
+    wait_cycles(1000);
+    u_axi.expect_read(STATUS, 32'h0000_0002, "STATUS 1,000 cycles after the clear");
+
+    // set again, then cleared with every other bit written as well
+    u_pps.pulse();
+    u_axi.expect_read(STATUS, 32'h0000_000A, "STATUS after a pulse that follows the clear");
+    u_axi.write_ok(STATUS, 32'hFFFF_FFFF);
+    u_axi.expect_read(STATUS, 32'h0000_0002, "STATUS after a write of all ones");
+  endtask
+
+  // a clearing write against a pulse on every edge around it
+  // A write's edge w is not seen at the ports. It is found from SECONDS_NEXT with a load
+  // pending, where the first pulse to take the second value is the one at w + 1. The STATUS
+  // write is then started at the same phase, so it takes effect at the same edge, and its
+  // pulse at w must leave the bit set while one at w - 1 is cleared.
+  task automatic run_pps_seen_clear_pulse();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    bit seen;
+    bit observed [1:SWEEP_EDGES];
+    bit expected;
+    longint anchor;
+    int latency;
+    int offset;
+    string pattern;
+    bring_up(200.0);
+    first_pulse("PPS_SEEN clear after the pulse before the clear against a pulse", seen);
+    if (!seen)
+      return;
+
+    // edge of a register write
+    latency = -1;
+    for (int d = 1; d <= SWEEP_EDGES && latency < 0; d++) begin
+      earlier = 32'h6000_0000 + 32'(d << 8);
+      later = 32'h7000_0000 + 32'(d << 8);
+      u_axi.write_ok(SECONDS_NEXT, earlier);
+      wait_cycles(20);
+      anchor_edge(anchor);
+      fork
+        u_axi.write_ok(SECONDS_NEXT, later);
+        pulse_at_edge(anchor + d);
+      join
+      u_axi.read_ok(SECONDS, value);
+      if (value === later)
+        latency = d - 1;
+      else if (value !== earlier)
+        fail($sformatf("write edge trial %0d: SECONDS %h, written %h then %h", d, value, earlier, later));
+    end
+    if (latency < 2 || latency > SWEEP_EDGES - 3) begin
+      fail($sformatf("register write edge not found two edges or more inside the %0d edges", SWEEP_EDGES));
+      return;
+    end
+    $display("pps_seen: a register write takes effect %0d edges after it began", latency);
+
+    // clear with a pulse at a + d
+    for (int d = 1; d <= SWEEP_EDGES; d++) begin
+      u_pps.pulse();
+      expect_pps_seen(1'b1, $sformatf("PPS_SEEN clear after the pulse that starts trial %0d", d));
+      wait_cycles(20);
+      anchor_edge(anchor);
+      fork
+        u_axi.write_ok(STATUS, 32'h0000_0008);
+        pulse_at_edge(anchor + d);
+      join
+      u_axi.read_ok(STATUS, value);
+      observed[d] = value[3];
+    end
+    pattern = "";
+    for (int d = 1; d <= SWEEP_EDGES; d++)
+      pattern = {pattern, observed[d] ? "1" : "0"};
+    $display("pps_seen: bit 3 after a clear with a pulse 1 to %0d edges after the write began: %s", SWEEP_EDGES, pattern);
+
+    // the pulse on the write's edge, the one before it, then the rest
+    if (observed[latency] !== 1'b1)
+      fail("PPS_SEEN cleared by a write whose edge samples a pulse");
+    if (observed[latency - 1] !== 1'b0)
+      fail("PPS_SEEN set after a clearing write one edge after a pulse");
+    for (int d = 1; d <= SWEEP_EDGES; d++) begin
+      offset = d - latency;
+      expected = (d >= latency);
+      if (offset < -1 || offset > 0)
+        if (observed[d] !== expected)
+          fail($sformatf("clear against a pulse at w %s %0d: PPS_SEEN %b, expected %b",
+                         offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, observed[d], expected));
+    end
+  endtask
+
+  // pulse sampled at edge En after rst_n rises, for n from 2
+  task automatic pulse_at_release_edge(input int n);
+    while (release_edge < n - 2) begin
+      @(posedge clk);
+      #(2.0);
+    end
+    u_pps.pulse();
+  endtask
+
+  task automatic run_pps_seen_reset();
+    bit seen;
+    bring_up(200.0);
+    u_local.check_time = 1'b0;
+    first_pulse("PPS_SEEN clear after the pulse before the resets", seen);
+    if (!seen)
+      return;
+
+    // register reset alone keeps it and records a pulse
+    skew();
+    axi_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    axi_rst_n = 1'b1;
+    expect_pps_seen(1'b1, "PPS_SEEN cleared by the register reset alone");
+    u_axi.write_ok(STATUS, 32'h0000_0008);
+    expect_pps_seen(1'b0, "PPS_SEEN not cleared by a write of 1 before the second register reset");
+    skew();
+    axi_rst_n = 1'b0;
+    fork
+      #(RESET_MIN_NS);
+      begin
+        wait_cycles(4);
+        u_pps.pulse();
+      end
+    join
+    axi_rst_n = 1'b1;
+    expect_pps_seen(1'b1, "pulse during the register reset alone not recorded");
+
+    // core reset alone clears it
+    skew();
+    core_reset_assert();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    expect_pps_seen(1'b0, "PPS_SEEN still set after the core reset alone");
+
+    // a pulse inside the core reset
+    u_pps.pulse();
+    expect_pps_seen(1'b1, "PPS_SEEN clear after the pulse before the core reset with a pulse");
+    skew();
+    core_reset_assert();
+    fork
+      #(RESET_MIN_NS);
+      begin
+        wait_cycles(4);
+        u_pps.pulse();
+      end
+    join
+    rst_n = 1'b1;
+    expect_pps_seen(1'b0, "PPS_SEEN set by a pulse during the core reset");
+
+    // E3 is the last edge in reset, E4 the first out of it
+    skew();
+    core_reset_assert();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    pulse_at_release_edge(3);
+    expect_pps_seen(1'b0, "PPS_SEEN set by a pulse at E3");
+    skew();
+    core_reset_assert();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    pulse_at_release_edge(4);
+    expect_pps_seen(1'b1, "PPS_SEEN clear after a pulse at E4");
+    if (pps_in_reset < 1)
+      fail("no pulse was sent during a core reset");
+  endtask
+
+  // Both resets again, for a further check in the same run: the sign-off
+  // bench allows twelve runs, so the PPS_SEEN checks follow the pulse run.
+  task automatic reset_both();
+    u_sink.armed = 1'b0;
+    u_source.set_active(1'b0);
+    wait_cycles(20);
+    skew();
+    core_reset_assert();
+    axi_rst_n = 1'b0;
+  endtask
+
+  task automatic run_pps_and_seen();
+    run_pps();
+    reset_both();
+    run_pps_seen_sticky();
+    reset_both();
+    run_pps_seen_clear();
+    reset_both();
+    run_pps_seen_clear_pulse();
+    reset_both();
+    run_pps_seen_reset();
+  endtask
+
   task automatic finish_bench();
     int total;
     report_release();
@@ -1796,7 +2098,7 @@ module addax_mep_tb;
       "fields":     run_fields();
       "axi":        run_axi();
       "overrun":    run_overrun();
-      "pps":        run_pps();
+      "pps":        run_pps_and_seen();
       "chain":      run_chain();
       "reset_core": run_reset_core();
       "reset_axi":  run_reset_axi();
@@ -1804,6 +2106,11 @@ module addax_mep_tb;
       "dense":      run_dense();
       "long_field": run_long_field();
       "full_scale": run_full_scale();
+      "pps_seen_set":         run_pps_seen_set();
+      "pps_seen_sticky":      run_pps_seen_sticky();
+      "pps_seen_clear":       run_pps_seen_clear();
+      "pps_seen_clear_pulse": run_pps_seen_clear_pulse();
+      "pps_seen_reset":       run_pps_seen_reset();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

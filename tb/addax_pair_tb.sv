@@ -1091,13 +1091,13 @@ module addax_pair_tb;
         final_sweep(1'b0, int'(west_config[6]));
         check_history_latch(1'b0);
         reg_expect(1'b0, SECONDS, u_west_records.seconds_now(), "SECONDS");
-        reg_expect(1'b0, STATUS, 32'h0000_0002, "STATUS");
+        reg_expect(1'b0, STATUS, {28'h0, u_west_records.pps_seen, 3'b010}, "STATUS");
       end
       begin
         final_sweep(1'b1, int'(east_config[6]));
         check_history_latch(1'b1);
         reg_expect(1'b1, SECONDS, u_east_records.seconds_now(), "SECONDS");
-        reg_expect(1'b1, STATUS, 32'h0000_0002, "STATUS");
+        reg_expect(1'b1, STATUS, {28'h0, u_east_records.pps_seen, 3'b010}, "STATUS");
       end
     join
     check_dropped(1'b1, 1'b1);

@@ -57,6 +57,11 @@ module mep_record_scoreboard #(
   int     since_release;
   longint write_begin_edge;
 
+  // STATUS bit 3
+  bit     pps_seen;
+  bit     pulse_before_edge;
+  int     edges_since_release;
+
   // deferred timebase, for writes whose edge at the core is found afterwards
   bit     deferring;
   longint defer_edge;
@@ -118,6 +123,9 @@ module mep_record_scoreboard #(
     epoch = 0;
     previous_valid = 1'b0;
     in_reset = 1'b0;
+    pps_seen = 1'b0;
+    pulse_before_edge = 1'b0;
+    edges_since_release = 0;
     clear_timebase();
     clear_fields(0);
     clear_fields(1);
@@ -333,6 +341,27 @@ module mep_record_scoreboard #(
         end
         field_total[epoch]++;
       end
+    end
+  end
+
+  // PPS_SEEN as the copy records it
+  // The registers leave reset at E4, so a pulse sampled at E1 to E3 is not recorded. The
+  // pulse is taken at the falling edge, because in the pair it comes from the west copy's
+  // register, and the core reset at the rising edge, where the bench never moves it.
+  always begin
+    @(negedge clk);
+    pulse_before_edge = (pps === 1'b1);
+  end
+
+  always begin
+    @(posedge clk);
+    if (!rst_n) begin
+      pps_seen = 1'b0;
+      edges_since_release = 0;
+    end else if (edges_since_release < 3) begin
+      edges_since_release++;
+    end else if (pulse_before_edge) begin
+      pps_seen = 1'b1;
     end
   end
 

@@ -263,6 +263,66 @@ def test_single_write_at_a_pulse_waits_for_the_next():
     assert timebase.cycles == 19
 
 
+def pps_seen_trace(edges):
+    """pps_seen after each edge, from a timebase that saw one pulse at edge 0.
+
+    Each edge is a dict of Timebase.edge arguments.
+    """
+    timebase = model.Timebase()
+    timebase.edge(pulse=True)
+    assert timebase.pps_seen
+    trace = []
+    for arguments in edges:
+        timebase.edge(**arguments)
+        trace.append(timebase.pps_seen)
+    return trace, timebase
+
+
+def test_pulse_sets_pps_seen():
+    timebase = model.Timebase()
+    for _ in range(50):
+        timebase.edge()
+    assert not timebase.pps_seen and timebase.status == 0
+    timebase.edge(pulse=True)
+    assert timebase.pps_seen and timebase.status == 0b1000
+    timebase.edge(pulse=True)
+    assert timebase.pps_seen
+
+
+def test_pps_seen_is_sticky():
+    edges = [{}] * 200
+    edges += [{"status": 0x7}, {"status": 0xFFFF_FFF7}, {"write": 0x1234}, {"status": 0}]
+    trace, timebase = pps_seen_trace(edges)
+    assert all(trace)
+    assert timebase.status == 0b1100
+
+
+def test_write_one_clears_pps_seen():
+    trace, timebase = pps_seen_trace([{}, {"status": 0x8}, {}, {"pulse": True}, {"status": 0xF}])
+    assert trace == [True, False, False, True, False]
+    assert timebase.status == 0
+
+
+def test_pulse_wins_over_clear():
+    trace, _ = pps_seen_trace([{"pulse": True, "status": 0x8}, {}, {"status": 0x8},
+                               {"pulse": True, "status": 0xFFFF_FFFF}])
+    assert trace == [True, True, False, True]
+
+
+def test_reset_clears_pps_seen():
+    trace, timebase = pps_seen_trace([{}, {"in_reset": True}, {}, {}])
+    assert trace == [True, False, False, False]
+    assert timebase.status == 0 and timebase.cycles == 2
+
+
+def test_pulse_in_reset_is_not_recorded():
+    edges = [{"in_reset": True}, {"pulse": True, "in_reset": True}, {"in_reset": True}, {}, {}]
+    edges += [{"pulse": True}]
+    trace, timebase = pps_seen_trace(edges)
+    assert trace == [False, False, False, False, False, True]
+    assert timebase.seconds == 1 and timebase.cycles == 0
+
+
 @pytest.mark.parametrize("name", CASE_FOLDERS)
 def test_case_files_match_model(name):
     _, failures = model.check_case(CASES / name)

@@ -282,7 +282,8 @@ module xprop_tb;
       errors++;
     end
     expect_read(14'h0008, 32'h0000_0005);
-    expect_read(14'h0020, 32'h0000_0000);
+    // the pulse above sets PPS_SEEN, STATUS bit 3
+    expect_read(14'h0020, 32'h0000_0008);
 
     repeat (RUN_CYCLES) @(posedge clk);
     #(CLK_PERIOD / 4);

@@ -65,9 +65,9 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 # synthesis of the pair, with the hardened macro as a cell of its slow view
 MEP_VIEWS ?= build/addax_mep/views
 
-# the pair is built on copies of release 2.1, the ECO's views and stream
-COPY_VIEWS ?= build/addax_mep_eco/views
-COPY_PNR ?= build/addax_mep_eco/pnr
+# the pair is built on the macro's views and stream
+COPY_VIEWS ?= $(MEP_VIEWS)
+COPY_PNR ?= $(MEP_PNR)
 PAIR_SYNTH_DIR := build/addax_pair/synth
 PAIR_SYNTH_SDC := constraints/addax_pair.sdc
 PAIR_SYNTH_LIBS := $(firstword $(SLOW_LIBS)) $(COPY_VIEWS)/addax_mep_slow.lib
@@ -105,26 +105,28 @@ FORCE:
 -include flow/flow.mk
 -include flow/reset.mk
 -include flow/spares.mk
--include flow/eco.mk
 
 # model, testbench and sign-off function checks
 SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: model-test bench lanes ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: model-test bench lanes faults ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 SIGNOFF_CORES ?= 8
 
-bench: eco-source
+bench:
 	signoff run signoff/addax_mep.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_mep
-	signoff run signoff/addax_mep_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_eco
 	signoff run signoff/addax_pair.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_pair
 
 lanes:
 	tb/lanes/run.sh
+
+# the fault cases at 57 and 16 lanes: field sync reference, pairing, interpolation
+faults:
+	tb/faults/run.sh
 
 # the reset runs with a checker bound inside the macro, which the sign-off
 # bench may not reach: release edges E2, E3 and E5 and the first stream word
@@ -148,11 +150,34 @@ reset-probe:
 	done
 	@echo 'reset-probe: PASS'
 
+# the PPS seen runs, which the sign-off bench's twelve runs leave out
+PPS_DIR := build/addax_mep/pps_runs
+PPS_RUNS := pps_seen_set pps_seen_sticky pps_seen_clear pps_seen_clear_pulse pps_seen_reset
+
+.PHONY: pps-runs
+pps-runs:
+	rm -rf $(PPS_DIR)
+	@mkdir -p $(PPS_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module addax_mep_tb -Itb --Mdir $(PPS_DIR) $(KIT_MODELS) $(MACRO_RTL) tb/addax_mep_tb.sv \
+	  > $(PPS_DIR)/build.log 2>&1 || { tail -20 $(PPS_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(PPS_RUNS); do \
+	  $(PPS_DIR)/Vaddax_mep_tb +test=$$run +period_ns=8 > $(PPS_DIR)/$$run.log 2>&1; \
+	  last=$$(grep '^BENCH' $(PPS_DIR)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(PPS_DIR)/$$run.log; then \
+	    echo "pps-runs: $$run passes"; \
+	  else \
+	    echo "pps-runs: $$run FAILS: $$(grep -m1 '^BENCH FAIL' $(PPS_DIR)/$$run.log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 # both levels side by side, each on its share of the cores
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 7
 
-ci-function: eco-source
+ci-function:
 	signoff run signoff/addax_mep.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_mep & mep=$$!; \
 	signoff run signoff/addax_pair.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_pair; pair=$$?; \
 	wait $$mep; mep=$$?; \
@@ -164,7 +189,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,sdc,constrained,exception
 # the pair is laid out while the macro's checks run
 ci-flow: $(MEP_PNR)/5_route.odb
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory eco-models pair-route > $(SIGNOFF_OUT)/ci_pair_route.log 2>&1 & route=$$!; \
+	$(MAKE) --no-print-directory mep-views pair-route > $(SIGNOFF_OUT)/ci_pair_route.log 2>&1 & route=$$!; \
 	signoff run signoff/addax_mep.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout_mep; mep=$$?; \
 	wait $$route; pair=$$?; tail -3 $(SIGNOFF_OUT)/ci_pair_route.log; \
 	test $$pair -eq 0 && signoff run signoff/addax_pair.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
@@ -175,12 +200,11 @@ ci-equiv: equiv
 
 ci-early: $(MEP_PNR)/3_place.odb
 	signoff run signoff/addax_mep.toml --early $(MEP_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_mep; mep=$$?; \
-	$(MAKE) eco-models pair-place && \
+	$(MAKE) mep-views pair-place && \
 	signoff run signoff/addax_pair.toml --early $(PAIR_PNR)/3_place.def --out $(SIGNOFF_OUT)/early_pair; pair=$$?; \
 	test $$mep -eq 0 -a $$pair -eq 0
 
-ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable check-reset-tree-lengthened \
-  eco-check-floorplan eco-check-floorplan-selftest
+ci-floorplan: check-floorplan check-floorplan-selftest check-scan-enable check-reset-tree-lengthened
 
 # scan shift and four-state simulations of the routed netlist
 NETSIM_DIR ?= build/addax_mep/netsim
@@ -205,9 +229,9 @@ xprop: $(NETSIM_NETLIST)
 	  expect="xprop: PASS" threads=$(THREADS)
 
 # whole sign-off of both levels from a clean checkout, and the project's own checks
-.PHONY: signoff signoff-mep signoff-density signoff-eco signoff-eco-density signoff-pair own-checks
+.PHONY: signoff signoff-mep signoff-density signoff-pair own-checks
 
-signoff: signoff-mep signoff-density signoff-eco signoff-eco-density signoff-pair own-checks
+signoff: signoff-mep signoff-density signoff-pair own-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -219,21 +243,12 @@ signoff-mep: $(SYNTH_DIR)/synth.v views
 signoff-density: $(SYNTH_DIR)/synth.v views
 	signoff run signoff/addax_mep_density.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# release 2.1, the metal-only ECO on release 2.0's layout, and its stream
-# with the density rules
-signoff-eco: eco-synth eco-views eco-gds
-	signoff run signoff/addax_mep_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-eco-density: eco-synth eco-views eco-gds
-	signoff run signoff/addax_mep_eco_density.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# on the copies of release 2.1, after signoff-eco, whose report the pair's
-# levels and LVS checks read
+# after signoff-mep, whose report the pair's levels and LVS checks read
 signoff-pair: pair-gds
 	signoff run signoff/addax_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan check-clock-tree check-reset-tree check-reset-tree-lengthened check-scan-enable check-liberty scan-shift xprop reset-probe lanes \
-  eco-own-checks pair-flat-timing
+  faults pps-runs pair-flat-timing
 
 # surviving mutants of the sign-off runs, each against the original RTL from a reset
 MUTANT_DIR := build/mutants_proof

@@ -17,7 +17,6 @@
     "rtl/mep_profile.sv",
     "rtl/mep_corr_sequencer.sv",
     "rtl/mep_correlator.sv",
-    "rtl/mep_divider.sv",
     "rtl/mep_pursuit_multiplier.sv",
     "rtl/mep_pursuit.sv",
     "rtl/mep_isqrt.sv",

@@ -189,12 +189,15 @@ Specification and budgets
      - covered by
      - status
    * - Specification 1, interpolation at a window edge. A peak at an edge of
-       the lag window can have a larger neighbour outside it, so ``D`` can be
-       0 or negative and ``f`` can leave -8 to 8.
+       the lag window can have a larger neighbour outside it, and a peak at
+       lag 0 or 511 has one neighbour only.
      - medium
-     - ``f`` = 0 when ``D <= 0``, and ``f`` is otherwise limited to -8 to 8.
-     - model tests, ``+test=axi`` (lag window 60 to 330)
-     - passes (model tests, sign-off bench)
+     - The fractional delay is chosen among the candidates -8 to 8 alone,
+       and a neighbour outside the bank is left out of the cost (Pursuit,
+       step 3, from release 3.0).
+     - model test of ties and bank edges, ``+test=axi`` (lag window 60 to
+       330), ``+test=dense`` (peaks at lags 0 and 511)
+     - passes (model tests); sign-off bench: see Release 3.0 review
    * - Specification 2, unused history entries undefined. Only their valid
        flag was given, so a bench could not compare them.
      - low
@@ -427,3 +430,77 @@ release 2.0 before the work began, and corrected.
        expected message and on the patched copy for a pass.
      - ``make eco-bench-first``
      - passes; each of the five runs fails on release 2.0 with its own message
+
+Release 3.0 review
+------------------
+
+Three faults of the function were found in the specification, the model and
+the RTL alike, after release 2.1 was laid out. Each is mended in all three,
+and the new layout is built from synthesis on, since the interpolation
+changes the pursuit's data path beyond what spare cells hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Review 24, the field sync reference is not the standard's. Three
+       fields of a field sync segment alone, main path at delay 0: echo 0
+       comes at ``delay16`` -272 with amplitude 13 instead of 0 and 93,
+       because the registers generate the sequences of the reciprocal
+       polynomials.
+     - high
+     - The registers of ATSC A/53 Part 2's PN511 and PN63 in the project's
+       register form (Reference), in the RTL and the model. Every case with
+       a field sync segment is generated again.
+     - ``make faults`` (``fault_pn`` at 57 and 16 lanes), model test of the
+       printed sequences, every sign-off bench run
+     - passes in ``make faults`` and the model tests
+   * - Review 25, a field after a field without a pursuit pairs with the
+       field before it. A field whose segments all find the queue full, or
+       a field that runs on past a missing field sync, leaves the next field
+       paired across two field periods with twice the Doppler (6,554 for
+       0.05 turn a field).
+     - medium
+     - A field also starts every track afresh after a predecessor that
+       closed without a correlated segment or reached segment 470
+       (Tracker), in the scheduler and the model.
+     - ``make faults`` (``fault_skip`` at 57 and 16 lanes,
+       ``fault_missing``), model test of the rule
+     - passes in ``make faults`` and the model tests
+   * - Review 26, the parabola misplaces a path between two lags. A path at
+       20.375 symbols gives echo 0 at ``delay16`` 322 and a phantom echo at
+       336 or 337 with 48% of its amplitude, because a parabola fitted to
+       the power does not follow the raised-cosine pulse.
+     - high
+     - The fractional delay is the candidate whose kernel leaves the
+       smallest residue at the two neighbours (Pursuit, step 3), on the
+       pursuit's two multipliers and kernel table; the divider is removed.
+     - ``make faults`` (``fault_offgrid`` at 57 and 16 lanes), model test of
+       a single path at every sixteenth
+     - passes in ``make faults`` and the model tests
+   * - Review 27, release 2.1's patch on the new base. The ``STATUS`` bit 3
+       of release 2.1 comes from a patch applied to a copy, which no longer
+       applies once the base changes, and the pair, the bench and CI read
+       the ECO's copies.
+     - high
+     - The patch is merged into the base, so bit 3 is an ordinary register
+       in a scan chain. The ECO's make include, patch, constraints and
+       configurations stay in the tree for release 2.1 and leave the build,
+       the bench and CI, and the pair is built on the new macro.
+     - CI, ``+test=pps``, the pair's bench
+     - open until the whole sign-off of release 3.0
+   * - Review 28, the ``full_scale`` case no longer drives the subtraction
+       to the 32-bit limit. With the residue estimate the peak at lag 59
+       takes fraction 0, and the largest value that a subtraction leaves is
+       -1,185,593,032 against -2,093,180,320 before.
+     - low
+     - None yet. The saturation of the subtraction is the same logic as
+       before, and a pattern that drives it to the limit under the new
+       estimate is still to be found.
+     - the model's subtraction test
+     - open

@@ -110,14 +110,21 @@ is the segment step of ``CONFIG`` (1 at 57 lanes).
    * - segment syncs faster than the correlation follows
      - A segment stays in the queue of four until its last pass ends, so up
        to three wait behind the one that is correlated. A segment that finds
-       the queue full is not correlated and counts as an overrun.
+       the queue full is not correlated and counts as an overrun. A field
+       left without a correlated segment gives no records and takes no
+       field number. The field after it, and the field after one in which
+       segment ``m`` = 470 starts, pair none of their echoes.
    * - field sync late
      - Segments with ``m + K`` above 313 are not correlated. The field
        closes at the late field sync.
    * - field sync missing
      - The current field runs on into the next. Its segments past ``m`` =
        313 - ``K`` are not correlated, and it closes at the following field
-       sync, so the field without its sync gives no records.
+       sync, so the field without its sync gives no records. A field
+       follows its predecessor only while segment ``m`` = 470 of the
+       predecessor has not started (Addax-MEP specification, section
+       Tracker), so the field after the missing sync pairs none of its
+       echoes.
    * - field sync early
      - The current field closes with the segments that it has. The new field
        starts if the other profile bank is free.

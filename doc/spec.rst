@@ -125,18 +125,30 @@ In a field sync segment (``m`` = 0) the reference is generated:
 704 to 831     0
 ============== ================================================
 
-The sequences come from Fibonacci shift registers that output their most
-significant bit and shift left, with the new bit at bit 0:
+The sequences are the PN511 (``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1``,
+pre-load 010000000) and the PN63 (``x^6 + x + 1``, pre-load 100111) of ATSC
+A/53 Part 2, RF/Transmission System Characteristics, section Data Field Sync.
+They come from Fibonacci shift registers that output their most significant
+bit and shift left, with the new bit at bit 0:
 
 ======== ===== =========================================== ================
 sequence width new bit                                     start state
 ======== ===== =========================================== ================
-PN511    9     ``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` ``9'b010000000``
-PN63     6     ``s[5] ^ s[0]``                             ``6'b100111``
+PN511    9     ``s[8] ^ s[7] ^ s[5] ^ s[4] ^ s[2] ^ s[1]`` ``9'b000000010``
+PN63     6     ``s[5] ^ s[4]``                             ``6'b111001``
 ======== ===== =========================================== ================
 
 Bit ``k`` of a sequence is the output after ``k`` shifts from the start state
-(bit 0 is the start state's most significant bit).
+(bit 0 is the start state's most significant bit). The registers reproduce
+the sequences as the standard prints them:
+
+================= ====================================================================
+bits              values, bit 0 first
+================= ====================================================================
+PN511, 0 to 63    ``0000000101111111110010101010111001100110100010001001111000011101``
+PN511, 480 to 510 ``0000011011000000100100000001110``
+PN63, 0 to 62     ``111001001011011101100110101011111100000100001100010100111101000``
+================= ====================================================================
 
 Correlation and scheduling
 --------------------------
@@ -227,16 +239,26 @@ The pursuit runs once per closed field, on its bank, for rounds ``e`` = 0 to 31.
    is the first lag with the largest power (ties go to the lower lag). If
    ``LAG_LO > LAG_HI`` there is no peak and the pursuit ends.
 2. Stop. If the peak power is below the 64-bit ``THRESHOLD``, the pursuit ends.
-3. Interpolation. With ``p0`` at the peak and ``pm``, ``pp`` at lags ``L - 1``
-   and ``L + 1`` (read whether or not they lie in the window),
-   ``D = 2 p0 - pm - pp``. The fractional delay in sixteenths is::
+3. Fractional delay. Each candidate ``f`` from -8 to 8 is scored by the
+   residue that step 4 would leave at the neighbours ``L + k``, ``k`` = -1
+   and +1, with their values as the bank holds them in this round (read
+   whether or not they lie in the window). A neighbour counts only when
+   ``0 <= L + k <= 511``, so at ``L`` = 0 only ``k`` = +1 counts and at
+   ``L`` = 511 only ``k`` = -1. With ``I0``, ``Q0`` the peak lag's values::
 
-       f = floor((16 (pp - pm) + D) / (2 D))
+       rI(k, f) = sat32(I(L + k) - rhu(I0 * g[f][k], 14))
+       rQ(k, f) = sat32(Q(L + k) - rhu(Q0 * g[f][k], 14))
+       E(f) = sum over the counted k of rI(k, f)^2 + rQ(k, f)^2
 
-   which lies in -8 to 8 when ``p0`` is the larger of the three. ``f`` = 0
-   when ``D <= 0`` and at ``L`` = 0 or 511. A peak at an edge of the window
-   can have a larger neighbour outside it, and ``f`` is then limited to -8
-   to 8.
+   The products are exact, and ``E(f)`` is unsigned and below
+   2\ :sup:`65`. The candidates are visited in the order 0, -1, +1, -2, +2,
+   ..., -8, +8. The first is chosen, and a later candidate replaces the
+   chosen one only when its cost is strictly smaller. Ties therefore go to
+   the smaller ``|f|``, and between ``-f`` and ``+f`` to ``-f``. With
+   ``I0 = Q0 = 0`` every cost is equal and ``f`` = 0. A peak at an edge of
+   the window gets ``f`` in -8 to 8 like any other. For a noise-free single
+   path at a whole number of sixteenths the estimate is exact, and the
+   subtraction leaves only rounding at ``L - 4`` to ``L + 4``.
    The echo's delay is ``delay16 = 16 (L - 43) + f``.
 4. Subtraction. With ``I0``, ``Q0`` the peak lag's values, for ``k`` = -4 to 4
    and ``0 <= L + k <= 511``::
@@ -282,9 +304,22 @@ paired echo keeps the track's number and gets
 ``doppler = (phase_e - phase_j) mod 65536`` as a signed 16-bit number. An
 unpaired echo takes the next track number from an 8-bit counter (0 after reset,
 wrapping) and ``doppler`` = 0. The echoes of the field then form the next
-previous-field table. A skipped field empties the table, so every echo of the
-next field starts a track, because a phase step across two fields would read
-as twice the Doppler.
+previous-field table.
+
+A field follows its predecessor, the field that its field sync closed, and
+is paired with the predecessor's tracks as above, unless one of these
+happened after the predecessor's field sync was accepted:
+
+* a field sync was ignored (section Profile);
+* segment ``m`` = 470 of the predecessor started;
+* the predecessor closed without a correlated segment.
+
+A field that does not follow its predecessor starts with an empty
+previous-field table, so every echo starts a track, because a phase step
+across more than one field would read as a multiple of the Doppler. The
+bound of 470 segments, one and a half field lengths, lies between a late
+field sync and a missing one (626 segments). The tracker skips a field that
+gives no pursuit, which takes no field number, no history slot and no record.
 
 Doppler is the phase advance per field. With a field of 24.2 ms a step of at
 most half a turn is unambiguous to 20.6 Hz, and

@@ -13,6 +13,7 @@ SEGMENT_SYMBOLS = 832
 LAGS = 512
 LAG_OFFSET = 43
 FIELD_SEGMENTS = 313
+FOLLOW_SEGMENTS = 470
 CYCLES_PER_SEGMENT = 9660
 ECHOES_PER_FIELD = 32
 HISTORY_SLOTS = 32
@@ -58,12 +59,6 @@ def isqrt(value):
     return math.isqrt(value)
 
 
-def floor_divide(numerator, denominator):
-    if denominator == 0:
-        raise ModelError("division by zero")
-    return numerator // denominator
-
-
 def cordic_phase(x, y):
     """Phase of (x, y) in units of 2**-16 turn, as the tracker computes it."""
     limit = 1 << (CORDIC_WIDTH - 1)
@@ -94,8 +89,8 @@ def shift_register_bits(width, taps, state, count):
     return bits
 
 
-PN511 = shift_register_bits(9, (8, 6, 5, 3, 2, 0), 0b010000000, 511)
-PN63 = shift_register_bits(6, (5, 0), 0b100111, 63)
+PN511 = shift_register_bits(9, (8, 7, 5, 4, 2, 1), 0b000000010, 511)
+PN63 = shift_register_bits(6, (5, 4), 0b111001, 63)
 
 
 def field_sync_reference(odd):
@@ -248,15 +243,29 @@ class Echo:
     power: int
 
 
-def interpolate(lag, peak, below, above):
-    """Fractional delay in sixteenths from the powers around the peak."""
-    if lag == 0 or lag == LAGS - 1:
-        return 0
-    curvature = 2 * peak - below - above
-    if curvature <= 0:
-        return 0
-    fraction = floor_divide(16 * (above - below) + curvature, 2 * curvature)
-    return min(8, max(-8, fraction))
+FRACTION_ORDER = [0] + [sign * step for step in range(1, 9) for sign in (-1, 1)]
+
+
+def estimate_fraction(bank_i, bank_q, lag, kernel=KERNEL):
+    """Fractional delay in sixteenths whose kernel leaves the least power beside the peak."""
+    peak_i = bank_i[lag]
+    peak_q = bank_q[lag]
+    neighbours = [tap for tap in (-1, 1) if 0 <= lag + tap < LAGS]
+    chosen = None
+    lowest = None
+    for fraction in FRACTION_ORDER:
+        cost = 0
+        for tap in neighbours:
+            coefficient = kernel[(fraction, tap)]
+            residue_i = sat(bank_i[lag + tap] - rhu(peak_i * coefficient, 14), 32)
+            residue_q = sat(bank_q[lag + tap] - rhu(peak_q * coefficient, 14), 32)
+            cost += residue_i * residue_i + residue_q * residue_q
+
+        # ties keep the earlier candidate, the smaller |f| and then the negative one
+        if lowest is None or cost < lowest:
+            chosen = fraction
+            lowest = cost
+    return chosen
 
 
 def subtract_kernel(bank_i, bank_q, lag, fraction, peak_i, peak_q, kernel=KERNEL):
@@ -291,9 +300,7 @@ def pursuit(profile_i, profile_q, lag_lo, lag_hi, threshold, kernel=KERNEL):
         if peak < threshold:
             break
 
-        below = power[lag - 1] if lag > 0 else 0
-        above = power[lag + 1] if lag < LAGS - 1 else 0
-        fraction = interpolate(lag, peak, below, above)
+        fraction = estimate_fraction(bank_i, bank_q, lag, kernel)
         peak_i = bank_i[lag]
         peak_q = bank_q[lag]
 
@@ -498,20 +505,35 @@ def run(words, config):
 
     stream = decode_stream(words)
     fields = [accumulate_field(stream, field, config.lanes) for field in split_fields(stream)]
+    return track_fields(fields, config)
+
+
+def track_fields(fields, config):
+    """Pursuit and tracker over the closed fields that have a correlated segment."""
     tracker = Tracker(config.track_gate)
+    pursued = []
     all_echoes = []
     all_tracked = []
     records = []
+    follows = True
 
     for field in fields:
+        if not field.correlated_segments:
+            follows = False
+            continue
+
         echoes = pursuit(field.profile_i, field.profile_q, config.lag_lo, config.lag_hi,
                          config.threshold)
-        tracked = tracker.process(echoes)
+        tracked = tracker.process(echoes, contiguous=follows)
+        pursued.append(field)
         all_echoes.append(echoes)
         all_tracked.append(tracked)
         for item in tracked:
             records.extend(record_beats(item))
-    return Result(fields, all_echoes, all_tracked, records, tracker.history)
+
+        # a field that reaches segment 470 is taken to have lost a field sync
+        follows = len(field.segment_starts) <= FOLLOW_SEGMENTS
+    return Result(pursued, all_echoes, all_tracked, records, tracker.history)
 
 
 # case files

@@ -49,12 +49,9 @@ module mep_pursuit (
     Search,
     Check,
     Neighbours,
-    Curvature,
-    Numerator,
-    Divide,
+    Estimate,
     Emit,
-    TapRead,
-    TapWait,
+    Subtract,
     Next,
     Release,
     Finish,
@@ -94,9 +91,15 @@ module mep_pursuit (
   logic signed [31:0] read_i;
   logic signed [31:0] read_q;
   logic [8:0]         return_tag;
+  logic               residue_load;
+  logic               residue_counted;
+  logic signed [31:0] residue_i;
+  logic signed [31:0] residue_q;
 
   logic               subtracting;
-  logic               launch;
+  logic               estimating;
+  logic               scaling;
+  logic [6:0]         step;
   logic signed [15:0] coef;
   logic signed [31:0] peak_i;
   logic signed [31:0] peak_q;
@@ -115,8 +118,12 @@ module mep_pursuit (
   logic signed [33:0] kernel_i;
   logic signed [33:0] kernel_q;
 
-  assign subtracting    = state == TapWait;
-  assign multiply_valid = subtracting ? launch : read_valid;
+  // the estimate scales the peak on odd steps and squares residues on even
+  // ones, and stops after step 72 so that none of its products reaches the
+  // subtraction, where only the scaled taps are issued
+  assign subtracting    = state == Subtract;
+  assign estimating     = state == Estimate;
+  assign multiply_valid = subtracting ? scaling : (read_valid || (estimating && step <= 7'd72));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,12 +135,17 @@ module mep_pursuit (
     end
   end
 
+  // the estimate keeps its residues in the read registers, which are idle
+  // then, so that the multipliers keep a two-way input select
   always_ff @(posedge gclk) begin
     if (pu_rvalid) begin
       read_i    <= pu_rdata[31:0];
       read_q    <= pu_rdata[63:32];
       read_tag  <= return_tag;
       read_last <= return_tag == window_hi;
+    end else if (residue_load) begin
+      read_i <= residue_counted ? residue_i : 32'sd0;
+      read_q <= residue_counted ? residue_q : 32'sd0;
     end
     stage1_tag  <= read_tag;
     stage1_last <= read_last;
@@ -143,16 +155,16 @@ module mep_pursuit (
 
   mep_pursuit_multiplier u_multiplier_i (
     .clk     (gclk),
-    .square  (!subtracting),
-    .value   (subtracting ? peak_i : read_i),
+    .square  (!scaling),
+    .value   (scaling ? peak_i : read_i),
     .coef    (coef),
     .product (product_i)
   );
 
   mep_pursuit_multiplier u_multiplier_q (
     .clk     (gclk),
-    .square  (!subtracting),
-    .value   (subtracting ? peak_q : read_q),
+    .square  (!scaling),
+    .value   (scaling ? peak_q : read_q),
     .coef    (coef),
     .product (product_q)
   );
@@ -168,53 +180,63 @@ module mep_pursuit (
     end
   end
 
-  // peak, interpolation and delay
+  // peak and delay
   logic               power_valid;
   logic [63:0]        best_power;
   logic [8:0]         best_lag;
   logic               best_empty;
-  logic [63:0]        power_minus;
-  logic [63:0]        power_plus;
-  logic signed [65:0] curvature;
-  logic signed [64:0] slope;
-  logic signed [68:0] numerator;
-  logic               divide_start;
-  logic               divide_busy;
-  logic signed [4:0]  divide_quotient;
   logic signed [4:0]  fraction;
-  logic               edge_lag;
   logic signed [13:0] delay16;
 
   assign power_valid = stage_valid[2];
-  assign edge_lag    = best_lag == 9'd0 || best_lag == 9'd511;
   assign delay16     = 14'(($signed({5'd0, best_lag}) - 14'sd43) * 14'sd16 + 14'(fraction));
 
-  mep_divider u_divider (
-    .clk         (gclk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   (numerator),
-    .denominator (curvature),
-    .busy        (divide_busy),
-    .quotient    (divide_quotient)
-  );
+  // fraction estimate
+  logic signed [31:0] below_i;
+  logic signed [31:0] below_q;
+  logic signed [31:0] above_i;
+  logic signed [31:0] above_q;
+  logic [64:0]        cost;
+  logic [64:0]        best_cost;
+  logic               cheaper;
+  logic               deciding;
+
+  // candidates 0, -1, +1, -2, ... +8 by index
+  function automatic logic signed [4:0] candidate_fraction(input logic [4:0] index);
+    logic [4:0] size;
+
+    size = (index + 5'd1) >> 1;
+    return index[0] ? -size : size;
+  endfunction
+
+  // candidate w is looked up on steps 4w and 4w + 2 and decided on step
+  // 4w + 13, so window step[6:2] decides candidate step[6:2] - 3
+  assign residue_load    = estimating && !step[0];
+  assign residue_counted = step[1] ? best_lag != 9'd511 : best_lag != 9'd0;
+  assign deciding        = estimating && step[1:0] == 2'd1 && step[6:2] >= 5'd3;
 
   // kernel subtraction
   logic signed [3:0]  tap;
   logic signed [9:0]  tap_lag;
   logic               tap_inside;
   logic signed [15:0] tap_coef;
-  logic               data_ready;
-  logic               kernel_ready;
-  logic signed [31:0] result_i;
-  logic signed [31:0] result_q;
+  logic signed [4:0]  rom_fraction;
+  logic signed [3:0]  rom_tap;
+  logic signed [31:0] minuend_i;
+  logic signed [31:0] minuend_q;
 
+  // tap k is read on step 2 (k + 4), scaled two steps later and written
+  // back when its word returns, so reads and writes take alternate cycles
+  assign tap        = 4'(step[4:1]) - 4'sd4;
   assign tap_lag    = $signed({1'b0, best_lag}) + 10'(tap);
   assign tap_inside = tap_lag >= 0 && tap_lag <= 10'sd511;
 
+  assign rom_fraction = estimating ? candidate_fraction(step[6:2]) : fraction;
+  assign rom_tap      = estimating ? (step[1] ? 4'sd1 : -4'sd1) : tap;
+
   mep_kernel_rom u_kernel (
-    .frac (fraction),
-    .tap  (tap),
+    .frac (rom_fraction),
+    .tap  (rom_tap),
     .coef (tap_coef)
   );
 
@@ -228,8 +250,11 @@ module mep_pursuit (
     end
   endfunction
 
-  assign result_i = saturate32(35'(read_i) - 35'(kernel_i));
-  assign result_q = saturate32(35'(read_q) - 35'(kernel_q));
+  // residue left by the kernel, of a bank word or of a neighbour
+  assign minuend_i = !estimating ? read_i : step[1] ? above_i : below_i;
+  assign minuend_q = !estimating ? read_q : step[1] ? above_q : below_q;
+  assign residue_i = saturate32(35'(minuend_i) - 35'(kernel_i));
+  assign residue_q = saturate32(35'(minuend_q) - 35'(kernel_q));
 
   // control
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -247,17 +272,12 @@ module mep_pursuit (
       best_power      <= 64'd0;
       best_lag        <= 9'd0;
       best_empty      <= 1'b1;
-      power_minus     <= 64'd0;
-      power_plus      <= 64'd0;
       peak_i          <= 32'sd0;
       peak_q          <= 32'sd0;
       fraction        <= 5'sd0;
-      divide_start    <= 1'b0;
-      tap             <= 4'sd0;
+      step            <= 7'd0;
       coef            <= 16'sd0;
-      launch          <= 1'b0;
-      data_ready      <= 1'b0;
-      kernel_ready    <= 1'b0;
+      scaling         <= 1'b0;
       fld_release     <= 1'b0;
       pu_en           <= 1'b0;
       pu_we           <= 1'b0;
@@ -279,8 +299,7 @@ module mep_pursuit (
       pu_en        <= 1'b0;
       pu_we        <= 1'b0;
       fld_release  <= 1'b0;
-      divide_start <= 1'b0;
-      launch       <= 1'b0;
+      scaling      <= 1'b0;
 
       if (pt_valid && pt_ready) begin
         pt_valid <= 1'b0;
@@ -364,7 +383,8 @@ module mep_pursuit (
           end
         end
 
-        // neighbour reads, clamped at the bank's ends
+        // neighbour reads, clamped at the bank's ends, where the estimate
+        // leaves the clamped word out
         Neighbours: begin
           if (neighbour_count != 2'd3) begin
             pu_en           <= 1'b1;
@@ -381,32 +401,22 @@ module mep_pursuit (
             peak_i <= read_i;
             peak_q <= read_q;
           end
-          if (power_valid && power_tag == 9'd0) begin
-            power_minus <= power;
-          end
-          if (power_valid && power_tag == 9'd2) begin
-            power_plus <= power;
-            state      <= Curvature;
+          if (read_valid && read_tag == 9'd2) begin
+            state <= Estimate;
+            step  <= 7'd0;
           end
         end
 
-        Curvature: begin
-          state <= Numerator;
-        end
-
-        Numerator: begin
-          state        <= Divide;
-          divide_start <= 1'b1;
-        end
-
-        Divide: begin
-          if (!divide_start && !divide_busy) begin
+        // one candidate every four steps, ties kept by the earlier one
+        Estimate: begin
+          step    <= step + 7'd1;
+          coef    <= tap_coef;
+          scaling <= !step[0];
+          if (deciding && cheaper) begin
+            fraction <= candidate_fraction(step[6:2] - 5'd3);
+          end
+          if (step == 7'd77) begin
             state <= Emit;
-            if (edge_lag) begin
-              fraction <= 5'sd0;
-            end else begin
-              fraction <= divide_quotient;
-            end
           end
         end
 
@@ -419,44 +429,28 @@ module mep_pursuit (
             pt_i       <= peak_i;
             pt_q       <= peak_q;
             pt_power   <= best_power;
-            state      <= TapRead;
-            tap        <= -4'sd4;
+            state      <= Subtract;
+            step       <= 7'd0;
+            return_tag <= best_lag < 9'd4 ? 9'd0 : best_lag - 9'd4;
           end
         end
 
-        TapRead: begin
-          if (tap_inside) begin
-            pu_en        <= 1'b1;
-            pu_addr      <= tap_lag[8:0];
-            coef         <= tap_coef;
-            launch       <= 1'b1;
-            data_ready   <= 1'b0;
-            kernel_ready <= 1'b0;
-            state        <= TapWait;
-          end else if (tap == 4'sd4) begin
-            state <= Next;
-          end else begin
-            tap <= tap + 4'sd1;
+        // kernel subtraction, one tap every two steps
+        Subtract: begin
+          step    <= step + 7'd1;
+          coef    <= tap_coef;
+          scaling <= step[0] && step <= 7'd17;
+          if (!step[0] && step <= 7'd16 && tap_inside) begin
+            pu_en   <= 1'b1;
+            pu_addr <= tap_lag[8:0];
           end
-        end
-
-        TapWait: begin
           if (read_valid) begin
-            data_ready <= 1'b1;
-          end
-          if (power_valid) begin
-            kernel_ready <= 1'b1;
-          end
-          if (data_ready && kernel_ready) begin
             pu_en   <= 1'b1;
             pu_we   <= 1'b1;
-            pu_addr <= tap_lag[8:0];
-            if (tap == 4'sd4) begin
-              state <= Next;
-            end else begin
-              state <= TapRead;
-              tap   <= tap + 4'sd1;
-            end
+            pu_addr <= read_tag;
+          end
+          if (step == 7'd21) begin
+            state <= Next;
           end
         end
 
@@ -494,15 +488,35 @@ module mep_pursuit (
 
   // wide arithmetic without reset
   always_ff @(posedge gclk) begin
-    if (state == Curvature) begin
-      curvature <= 66'(best_power << 1) - 66'(power_minus) - 66'(power_plus);
-      slope     <= 65'(power_plus) - 65'(power_minus);
+    if (state == Neighbours && read_valid && read_tag == 9'd0) begin
+      below_i <= read_i;
+      below_q <= read_q;
     end
-    if (state == Numerator) begin
-      numerator <= 69'(slope) * 69'sd16 + 69'(curvature);
+    if (state == Neighbours && read_valid && read_tag == 9'd2) begin
+      above_i <= read_i;
+      above_q <= read_q;
     end
-    if (state == TapWait && data_ready && kernel_ready) begin
-      pu_wdata <= {result_q, result_i};
+
+    // cost of the candidate, its compare, then the update
+    if (estimating && step[1:0] == 2'd1) begin
+      cost <= 65'(power);
+    end
+    if (estimating && step[1:0] == 2'd3) begin
+      cost <= cost + 65'(power);
+    end
+    if (estimating && step[1:0] == 2'd0) begin
+      cheaper <= cost < best_cost;
+    end
+
+    // a cost is at most 2^64, so the first candidate always replaces the start value
+    if (state == Neighbours) begin
+      best_cost <= '1;
+    end else if (deciding && cheaper) begin
+      best_cost <= cost;
+    end
+
+    if (subtracting && read_valid) begin
+      pu_wdata <= {residue_q, residue_i};
     end
   end
 

@@ -23,8 +23,8 @@ module mep_refgen #(
   output logic       root_sub
 );
 
-  localparam logic [8:0] PN511_START = 9'b010000000;
-  localparam logic [5:0] PN63_START  = 6'b100111;
+  localparam logic [8:0] PN511_START = 9'b000000010;
+  localparam logic [5:0] PN63_START  = 6'b111001;
 
   // token decode
   logic pass_n;
@@ -100,10 +100,10 @@ module mep_refgen #(
     end else begin
       if (pn511_3) begin
         pn511_state <= {pn511_now[7:0],
-                        pn511_now[8] ^ pn511_now[6] ^ pn511_now[5] ^ pn511_now[3] ^ pn511_now[2] ^ pn511_now[0]};
+                        pn511_now[8] ^ pn511_now[7] ^ pn511_now[5] ^ pn511_now[4] ^ pn511_now[2] ^ pn511_now[1]};
       end
       if (pn63_3) begin
-        pn63_state <= {pn63_now[4:0], pn63_now[5] ^ pn63_now[0]};
+        pn63_state <= {pn63_now[4:0], pn63_now[5] ^ pn63_now[4]};
       end
     end
   end

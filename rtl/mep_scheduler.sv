@@ -53,6 +53,9 @@ module mep_scheduler #(
   localparam int STEP            = (SYMBOLS * PASSES + CYCLES - 1) / CYCLES;
   localparam int QUEUE           = 4;
 
+  // a field that reaches this segment has lost its successor's field sync
+  localparam int SYNC_LOST       = 470;
+
   typedef enum logic [1:0] {
     FREE,
     OPEN,
@@ -66,7 +69,7 @@ module mep_scheduler #(
   logic       skipping;
   logic [8:0] segment_index;
   logic [1:0] phase;
-  logic       dropped_since;
+  logic       fresh_tracks;
 
   // per profile bank
   bank_state_t [1:0] bank_state;
@@ -128,20 +131,23 @@ module mep_scheduler #(
       skipping      <= 1'b0;
       segment_index <= '0;
       phase         <= '0;
-      dropped_since <= 1'b0;
+      fresh_tracks  <= 1'b0;
     end else if (accept) begin
       open_valid    <= 1'b1;
       open_bank     <= target_bank;
       skipping      <= 1'b0;
       segment_index <= '0;
       phase         <= '0;
-      dropped_since <= 1'b0;
+      fresh_tracks  <= 1'b0;
     end else if (drop) begin
       skipping      <= 1'b1;
-      dropped_since <= 1'b1;
+      fresh_tracks  <= 1'b1;
     end else if (cap_seg_start) begin
       segment_index <= following_index;
       phase         <= following_phase;
+      if (following_index >= 9'(SYNC_LOST)) begin
+        fresh_tracks <= 1'b1;
+      end
     end
   end
 
@@ -215,7 +221,7 @@ module mep_scheduler #(
         if (accept && target_bank == 1'(b)) begin
           bank_state[b]      <= OPEN;
           bank_overrun[b]    <= 1'b0;
-          bank_contiguous[b] <= ~dropped_since;
+          bank_contiguous[b] <= ~fresh_tracks;
           bank_seconds[b]    <= stamp_seconds;
           bank_cycles[b]     <= stamp_cycles;
           bank_time_valid[b] <= stamp_time_valid;
@@ -243,6 +249,11 @@ module mep_scheduler #(
 
         if ((overrun && overrun_bank == 1'(b)) || (queue_drop && enqueue_bank == 1'(b))) begin
           bank_overrun[b] <= 1'b1;
+        end
+
+        // a field without a pursuit leaves its successor no tracks to pair with
+        if (retire[b ^ 1]) begin
+          bank_contiguous[b] <= 1'b0;
         end
       end
     end

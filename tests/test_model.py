@@ -14,7 +14,11 @@ import addax_model as model  # noqa: E402
 import gen_tables  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_FOLDERS = sorted(p.parent.name for p in CASES.glob("*/config.hex"))
+# the pairing cases of a field without a correlated segment use segments of
+# ten symbols, which the model rejects, so their bench checks properties alone
+PROPERTY_CASES = ("fault_skip", "fault_skip_l16")
+CASE_FOLDERS = sorted(p.parent.name for p in CASES.glob("*/config.hex")
+                      if p.parent.name not in PROPERTY_CASES)
 
 
 def test_rhu_rounds_half_up():
@@ -68,21 +72,69 @@ def test_cordic_against_atan2():
     assert max(phase_error(x, y) for x, y in small) <= 16
 
 
-def test_interpolation_divides_with_floor():
-    # 16 * (50 - 90) + 60 = -580, and -580 / 120 = -4.83
-    assert model.interpolate(100, 100, 90, 50) == -5
-    assert model.interpolate(100, 100, 50, 90) == 5
-    assert model.interpolate(100, 100, 100, 100) == 0
-    assert model.interpolate(0, 100, 0, 90) == 0
-    assert model.interpolate(511, 100, 90, 0) == 0
-    assert model.interpolate(200, 100, 100, 0) == -8
-    assert model.interpolate(200, 100, 0, 100) == 8
+def single_path_profile(lag, fraction, amplitude=1 << 28, turns=0.3):
+    """Noise-free profile of one path at lag + fraction / 16, rounded to integers."""
+    profile_i = []
+    profile_q = []
+    for n in range(model.LAGS):
+        value = amplitude * gen_tables.pulse(n - lag - fraction / 16)
+        profile_i.append(round(value * math.cos(2 * math.pi * turns)))
+        profile_q.append(round(value * math.sin(2 * math.pi * turns)))
+    return profile_i, profile_q
 
 
-def test_interpolation_limits_larger_neighbour():
-    assert model.interpolate(30, 100, 150, 0) == -8
-    assert model.interpolate(30, 100, 0, 150) == 8
-    assert model.interpolate(30, 100, 150, 100) == 0
+def test_fraction_of_a_single_path_is_exact():
+    amplitude = 1 << 28
+    lag = 200
+    profiles = {fraction: single_path_profile(lag, fraction, amplitude)
+                for fraction in range(-8, 9)}
+    found = {}
+    for fraction, (profile_i, profile_q) in profiles.items():
+        echoes = model.pursuit(profile_i, profile_q, 0, 511, 0)
+        first = echoes[0]
+        near = [model.isqrt(echo.power) for echo in echoes[1:]
+                if abs(echo.delay16 - first.delay16) <= 64]
+        found[fraction] = (first.delay16, max(near, default=0) * 10 <= amplitude)
+
+    # the delay alone, because at -8 lags 199 and 200 tie and 199 takes +8
+    assert found == {fraction: (16 * (lag - model.LAG_OFFSET) + fraction, True)
+                     for fraction in profiles}
+
+    for fraction, (profile_i, profile_q) in profiles.items():
+        assert model.estimate_fraction(profile_i, profile_q, lag) == fraction
+
+
+def test_fraction_ties_and_bank_edges():
+    peak = 1 << 20
+    neighbour = 9 * peak // 10
+    zero = [0] * model.LAGS
+    assert model.estimate_fraction(zero, zero, 100) == 0
+
+    # equal neighbours give equal costs to -f and +f
+    bank_i = [0] * model.LAGS
+    bank_i[99:102] = [neighbour, peak, neighbour]
+    assert model.estimate_fraction(bank_i, zero, 100) == -7
+
+    # residues saturate at 32 bits before they are squared
+    bank_i = [0] * model.LAGS
+    bank_i[99:102] = [(1 << 31) - 1, -(1 << 31), (1 << 31) - 1]
+    assert model.estimate_fraction(bank_i, zero, 100) == -8
+
+    # a neighbour beyond the bank does not count
+    bank_i = [0] * model.LAGS
+    bank_i[0:2] = [peak, peak]
+    bank_i[511] = 1 << 30
+    assert model.estimate_fraction(bank_i, zero, 0) == 8
+    bank_i = [0] * model.LAGS
+    bank_i[510:512] = [peak, peak]
+    bank_i[0] = 1 << 30
+    assert model.estimate_fraction(bank_i, zero, 511) == -8
+
+    # a larger neighbour outside the lag window
+    bank_i = [0] * model.LAGS
+    bank_i[29:31] = [2 * peak, peak]
+    echo = model.pursuit(bank_i, zero, 30, 511, 1)[0]
+    assert (echo.lag, echo.fraction) == (30, -8)
 
 
 def test_peak_ties_go_to_lower_lag():
@@ -113,7 +165,7 @@ def test_subtraction_clears_peak_and_saturates():
     profile_i[10] = largest
     profile_i[11] = -largest
     echo = model.pursuit(profile_i, profile_q, 0, 511, 1)[0]
-    assert (echo.lag, echo.fraction, echo.delay16) == (10, 8, 16 * (10 - 43) + 8)
+    assert (echo.lag, echo.fraction, echo.delay16) == (10, -4, 16 * (10 - 43) - 4)
 
     bank_i = list(profile_i)
     bank_q = list(profile_q)
@@ -133,6 +185,14 @@ def test_kernel_rom_matches_table():
     assert gen_tables.read_rom(gen_tables.ROM_PATH) == table
     assert all(table[(fraction, 0)] == 16384 for fraction in range(-8, 9))
     assert all(table[(0, tap)] == 0 for tap in range(-4, 5) if tap)
+
+
+def test_pn_sequences_match_the_standard():
+    pn511 = "".join(str(bit) for bit in model.PN511)
+    pn63 = "".join(str(bit) for bit in model.PN63)
+    assert pn511[:64] == "0000000101111111110010101010111001100110100010001001111000011101"
+    assert pn511[-31:] == "0000011011000000100100000001110"
+    assert pn63 == "111001001011011101100110101011111100000100001100010100111101000"
 
 
 def test_pn_sequences_are_maximal_length():
@@ -216,6 +276,70 @@ def test_skipped_field_empties_tracks():
     tracker.process([echo])
     item = tracker.process([echo], contiguous=False)[0]
     assert (item.track, item.paired) == (1, False)
+
+
+def single_path_words(field_segments, turns_per_field=0.05, gain=100.0):
+    """Noise-free stream of one path at delay 0 whose phase advances from field to field."""
+    generator = random.Random(9)
+    levels = [-7, -5, -3, -1, 1, 3, 5, 7]
+    words = []
+
+    def append(segment, flags, turns):
+        rotation = complex(math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns))
+        for n, level in enumerate(segment):
+            sample = gain * level * rotation
+            words.append(model.encode_symbol(round(sample.real), round(sample.imag),
+                                             (level + 7) // 2, n == 0 and flags[0],
+                                             n == 0 and flags[1], flags[2]))
+
+    append([generator.choice(levels) for _ in range(100)], (False, False, False), 0)
+    for index, segments in enumerate(field_segments + [1]):
+        odd = index % 2 == 1
+        for m in range(segments):
+            segment = [generator.choice(levels) for _ in range(model.SEGMENT_SYMBOLS)]
+            if m == 0:
+                segment[4:704] = model.field_sync_reference(odd)[4:704]
+            segment[0:4] = [5, -5, -5, 5]
+            if index == len(field_segments):
+                segment = segment[:540]
+            append(segment, (True, m == 0, odd), index * turns_per_field)
+    return words
+
+
+def test_field_after_a_lost_field_sync_or_no_pursuit_starts_afresh(monkeypatch):
+    config = model.Config(threshold=10 ** 12, track_gate=16, lanes=64)
+
+    # a field that reaches segment 470 has lost a field sync
+    for segments, follows in ((470, True), (471, False)):
+        result = model.run(single_path_words([2, segments, 2]), config)
+        assert [len(field.segment_starts) for field in result.fields] == [2, segments, 2]
+        last = result.tracked[2]
+        assert last and last[0].echo.delay16 == 0
+        assert last[0].paired == follows
+        if not follows:
+            assert all(not item.paired and item.doppler == 0 for item in last)
+
+    # a field without a correlated segment gives nothing and breaks the pairing
+    accumulate = model.accumulate_field
+
+    def drop_second_field(stream, field, lanes):
+        if field.index == 1:
+            return field
+        return accumulate(stream, field, lanes)
+
+    words = single_path_words([2, 2, 2])
+    paired = model.run(words, config)
+    assert paired.tracked[2][0].paired and paired.tracked[2][0].doppler != 0
+    monkeypatch.setattr(model, "accumulate_field", drop_second_field)
+    result = model.run(words, config)
+    assert [field.index for field in result.fields] == [0, 2]
+    assert len(result.records) == sum(map(len, result.tracked)) * model.BEATS_PER_RECORD
+    last = result.tracked[1]
+    assert last and all(not item.paired and item.doppler == 0 for item in last)
+    assert all(item.field == 1 for item in last)
+    entries = [model.history_entry(item) for item in last]
+    assert result.history[32:64] == entries + [0] * (32 - len(entries))
+    assert result.history[64:96] == [0] * 32
 
 
 def seconds_after_pulses(flag_offset, release):
@@ -327,6 +451,13 @@ def test_pulse_in_reset_is_not_recorded():
 def test_case_files_match_model(name):
     _, failures = model.check_case(CASES / name)
     assert failures == []
+
+
+@pytest.mark.parametrize("name", PROPERTY_CASES)
+def test_property_cases_are_rejected_by_model(name):
+    assert not (CASES / name / "records.hex").exists()
+    with pytest.raises(model.ModelError, match="symbols long"):
+        model.check_case(CASES / name)
 
 
 def test_case_check_fails_on_corrupted_records(tmp_path):

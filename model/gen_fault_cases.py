@@ -214,6 +214,21 @@ def offgrid_stream(case, rate, step):
     return stream, [SINGLE_PATH] * 2 + [NO_RECORDS]
 
 
+# Two fields of 32 echoes. The first gives the echoes fresh tracks 0 to 31 in
+# echo order, and the second pairs all of them under the open gate, so a table
+# write that reaches the wrong entry shows as a wrong track in a record.
+def tracks_stream(case, rate):
+    stream = Stream(case.seed)
+    stream.data(60, rate, 0)
+    for field in range(2):
+        stream.field_sync_segment(rate, field, field % 2 == 1)
+        for m in range(2):
+            stream.data_segment(rate, field)
+    stream.field_sync_segment(rate, 2, False)
+    stream.data(model.SEGMENT_SYMBOLS, rate, 2)
+    return stream, [RECORDS] * 2 + [NO_RECORDS]
+
+
 PN_PATHS = [Path(0.0, 0.085, 0.0), Path(17.25, 0.03, 0.3)]
 SKIP_PATHS = [Path(0.0, 0.085, 0.1, 0.05), Path(70.0, 0.04, 0.6, 0.05)]
 MISSING_PATHS = [Path(0.0, 0.085, 0.2, 0.04), Path(90.0, 0.06, 0.7, 0.04)]
@@ -241,6 +256,8 @@ CASES = [
      lambda case: offgrid_stream(case, (11, 13), 1)),
     (FaultCase("fault_offgrid_l16", 16, 24, OFFGRID_PATHS, threshold=0, target=326),
      lambda case: offgrid_stream(case, (16, 18), 3)),
+    (FaultCase("fault_tracks", 57, 25, PN_PATHS, threshold=0, track_gate=0x3FFF),
+     lambda case: tracks_stream(case, (11, 13))),
 ]
 
 

@@ -227,3 +227,91 @@ assume that a read gives the same word in both designs when both read one
 address in one cycle, also where the other port writes it. They start from
 one power-up state. The sign-off command's own proof gave up on these
 survivors within its time limit, so its report will still list them.
+
+Release 3.0
+-----------
+
+The whole sign-off of release 3.0's macro left two survivors besides the
+scheduler's and the lane hold gate's of release 2.0 (control 108 and 109,
+above): one observable, now killed by a new fault case, and one argued
+equal. The pursuit mutant was tried with the Makefile's ``$(MUTANT_EQUIV)``,
+``mutant=tests/mutants/pursuit_subtract_scaling.toml top=mep_pursuit
+threads=2 wall=900``.
+
+========================== ================== =============================================== ========= ==== ====== =============
+mutant                     draw               scope                                           result    exit time   standing
+========================== ================== =============================================== ========= ==== ====== =============
+``mep_tracker`` 307        macro, control 106 ``addax_mep``, case ``fault_tracks``            fails     0    1 s    killed
+``mep_pursuit`` 442        macro, whole 27    ``mep_pursuit``                                 different 1    25 s
+\                                             ``mep_pursuit``, profile model                  no answer 124  900 s
+\                                             ``mep_pursuit``, profile model, products cut    no answer 124  900 s  argument only
+========================== ================== =============================================== ========= ==== ====== =============
+
+The run of the equivalence checker was on 2 threads and found ``pu_addr[0]``
+different in frame 346. The SymbiYosys runs (described below) ran on 1 thread
+and were ended by their budget, hence exit 124. The case ran in the simulator,
+which exits 0 either way, and the bench's last line gives the verdict.
+
+``mep_tracker`` 307, ``current_track``. Synthesis keeps the track table as one
+256-bit word with entry 0 at the top, and decodes the write select from the
+inverted ``echo_index``. Bit 180 of the select of the unpaired write therefore
+belongs to entry 9, bit 4, and stuck at 1 it copies ``next_track[4]`` into
+``current_track[9][4]`` at every unpaired commit, not only at echo 9's. After
+a field of ten or more echoes in which a fresh track later than entry 9's
+differs from it in bit 4, the echo of the next field that pairs with entry 9
+carries a wrong track. No case had such a pair of fields. In
+``fault_tracks`` the first field gives tracks 0 to 31 in echo order and the
+second pairs all 32 echoes under the open gate, so entry 9 holds track 25 in
+the mutant. Its record of echo 19 of the second field fails:
+
+.. code-block:: text
+
+   BENCH FAIL records: record 51 beat 0 is 201998120, expected 200998120
+   BENCH FAIL 1 errors at 57 lanes
+
+The original passes the case in 1 s. ``tests/mutants/tracker_track_bit.toml``
+describes the mutant as an extra write of ``current_track[9][4]`` in the
+unpaired branch. Yosys proved that description equal to the reported mutant
+(``mutate -mode const1`` at pin ``S``, bit 180, of the ``$bwmux`` of that
+write, then ``equiv_induct``, all 3,565 points proved). With bit 76, which
+would be entry 22, two points stayed unproved.
+
+``mep_pursuit`` 442, ``scaling``. Subtract reads tap *k* on step 2 (*k* + 4)
+and scales it from the odd step after, so the last tap is read on step 16 and
+scaled in step 18. Its word returns with ``pu_rvalid`` in step 20, and the
+write in step 21 takes the kernel term that this product loaded at the end of
+step 20. The mutant also sets ``scaling`` on steps 19 and 21. The product
+started in step 20 loads ``power``, ``power_tag``, ``power_last``,
+``kernel_i`` and ``kernel_q`` at the end of Next and raises ``power_valid`` in
+the SearchSetup or Release cycle after it, where nothing reads it. In Next
+``scaling`` only selects the multiplier operands, since outside Subtract a
+product is taken only with ``read_valid``, which is low because no read is
+outstanding, and the default assignment clears ``scaling`` after Next. Before
+any of these registers is read again it is loaded afresh: the search takes
+``power`` only with a ``power_valid`` of its own reads, each of which reloads
+it one cycle earlier, the estimate reads ``kernel_i`` and ``power`` only after
+the three neighbour reads have reloaded them, and a subtraction write takes
+the product of its own tap. The equivalence checker finds a difference at the
+module, where ``pu_rvalid`` is free. There a return can arrive in Next, where
+the mutant scales it and the original squares it, and its power then enters
+the search. The profile returns exactly
+one ``pu_rvalid`` three cycles after each read that the pursuit issues while
+it owns the bank.
+
+SymbiYosys was then run on a miter of the two pursuits with that profile
+behaviour: a read returns three cycles after it is issued, while a free
+ownership input is high, with one free word for both copies, and every port,
+``state`` and ``start_pending`` must agree. The clock gates were replaced by
+the clock, and the multipliers were cut out: each product is free, and both
+copies get the same product when their operands of two cycles before were
+alike. ``abc pdr`` gave no answer within 900 s, with the real multipliers and with
+the cut ones. ``abc bmc3`` reached only 24 cycles in 340 s, short of the first
+Subtract, and was stopped. The miter was seen to fail with ``best_power <
+threshold_field`` made ``<=`` in the mutant copy, at step 14 after 7 s. The
+mutant passes the five 57-lane fault cases, ``fault_tracks`` among them.
+
+The pursuit miter is not in ``tests/mutants/formal``, since it gave no proof.
+It starts from one power-up state, and its clock gates pass every edge. The
+gate enables of both copies are formed from ``fld_ready``, ``start_pending``
+and ``state``, which the miter holds alike, so gating would only add cycles
+in which both copies hold.

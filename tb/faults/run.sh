@@ -55,5 +55,6 @@ run_case fault_skip_l16 16
 run_case fault_offgrid 57
 run_case fault_offgrid_l16 16
 run_case fault_missing 57
+run_case fault_tracks 57
 
 exit $status

@@ -62,7 +62,7 @@ source /opt/signoff/sdc.tcl
 # views give beside each model, derated as the pair's own tree is. With ideal
 # clocks the timer already puts the copies' registers at the edge.
 proc copy_clock_file {clock kind} {
-  set views build/addax_mep_eco/views
+  set views build/addax_mep/views
   if {[info exists ::env(VIEWS_DIR)]} {
     set views $::env(VIEWS_DIR)
   }

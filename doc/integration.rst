@@ -11,10 +11,12 @@ Addax-MEP interface. Figures below name the run record that holds them.
 Placement
 ---------
 
-The macro measures 2,013.60 x 2,819.04 um (run record Layout at 57 lanes).
+The macro of release 3.0 measures 2,004.00 x 2,805.60 um, since the outline
+follows the cell area (run record Release 3.0: three mends of the function
+and a new layout); releases 2.0 and 2.1 measure 2,013.60 x 2,819.04 um.
 Every copy is placed R0, at a pitch equal to the macro width, so that the
 east edge of one copy meets the west edge of the next and the row of four
-measures 8,054.40 x 2,819.04 um. The chain and timebase pins lie on Metal3 in
+measures 8,016.00 x 2,805.60 um. The chain and timebase pins lie on Metal3 in
 the lane band, 38 on each edge at a 2.52 um pitch. Each west pin lies at
 exactly the height of its east partner (``chain_in_valid`` and
 ``chain_out_valid``, for example), so the pins of one copy touch those of the
@@ -56,8 +58,8 @@ pair's grid does with 6 um straps at a 60 um pitch.
 Static IR drop adds across the levels, so the 3% per rail allowed at the
 macro's cells is shared out. The macro holds 2.0% per rail, and the chip's
 grid down to the TopMetal1 pins must hold 1.0%. The macro's sign-off found
-0.05% (0.607 mV) at 106.4 mW (run record Release 2.0: whole sign-off of the
-static drop closure), and the pair's 0.03% with both copies drawing 213.1 mW.
+0.06% (0.703 mV) at 105.9 mW (run record Release 3.0: three mends of the function and a new layout), and the pair's 0.02% with both copies
+drawing 212.0 mW.
 
 Clock
 -----
@@ -65,10 +67,10 @@ Clock
 ``clk`` enters on Metal2 at the centre of the north edge and runs down the
 spine to a tree that reaches every register and the sixteen SRAM clock pins.
 ``axi_clk`` enters on the north edge within the spine. At the slow corner the
-insertion delay of ``clk`` is 2.168 ns against a limit of 3.0 ns, and the
-skew 0.563 ns against 0.6 ns, the SRAM clock pins included, which are the
-earliest sinks: they are built 0.35 ns ahead of the registers (run record
-Release 2.0: whole sign-off of the static drop closure, clock tree check).
+insertion delay of ``clk`` is 2.275 ns against a limit of 3.0 ns, and the
+skew 0.573 ns against 0.6 ns, the SRAM clock pins included, which are the
+earliest sinks: they are built 0.35 ns ahead of the registers (run record Release 3.0: three mends of the function and a new layout,
+clock tree check).
 
 A Liberty model states the earliest and the latest register of each clock,
 while the macro's port budgets count from the mean arrival at its registers.
@@ -78,8 +80,8 @@ The views therefore write that mean beside each model, in
 clock, with the clock's name and its mean arrival in ns from the clock pin.
 Two more lines, after a second comment line, give for each clock the early
 arrival that a reset input's arc in the model takes off its recovery check,
-which is that of the synchronizer that binds the arc (``reset clk 1.9231``
-against a mean of 2.0297 ns at slow in release 2.0). The mean is taken with a 0.06 ns
+which is that of the synchronizer that binds the arc (``reset clk 1.9908``
+against a mean of 2.1663 ns at slow in release 3.0). The mean is taken with a 0.06 ns
 transition at the clock pins, the
 transition that the pair's tree gives them (0.053 to 0.056 ns, run record
 Bank clock buffers, slew repair at global route, pair wires and mean
@@ -208,28 +210,22 @@ Scan
 ----
 
 Each copy has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-of 2,322 and 2,323 flip-flops, 18,583 in all, the eight distribution
-registers of the core reset among them (run record Release 2.0: whole sign-off of the static drop closure). The chains are stitched by location inside the
+of 2,295 and 2,296 flip-flops, 18,362 in all, the eight distribution
+registers of the core reset and the ``PPS_SEEN`` register among them
+(run record Release 3.0: three mends of the function and a new layout). The chains are stitched by location inside the
 macro. A chain stays in one clock domain or changes domain only through a
 lockup latch, and no chain ends on the first stage of a synchronizer. The
 114 spare flip-flops are in no chain.
 
-From release 2.1 one of them, ``spare_12_6_flop``, is the ``PPS_SEEN``
-register (``STATUS`` bit 3), the one functional flip-flop outside the scan
-chains. It is clocked by ``clk``, reset by the core reset and held at 0 while
-``rst_n`` is low. Scan can neither load nor observe it. Its one load is the
-read-back into ``u_regs.rsp_rdata[3]``, a scan flip-flop, so after a scan
-load and a capture cycle with ``scan_en`` at 0 that flip-flop can take an
-unknown value. Test generation must treat the register as an uncontrolled
-source and mask that capture, or clear the register by a core reset before
-capture. The release's shift constraints drop hold from ``axi_clk`` into its
-data input, since its load is not captured while ``scan_en`` is 1.
+In release 2.1 one of them, ``spare_12_6_flop``, is the ``PPS_SEEN``
+register (``STATUS`` bit 3), outside the scan chains. From release 3.0 that
+register is an ordinary flip-flop of the register block in a scan chain.
 
 In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
 ``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
-against ``clk``, and the macro's shift mode has 7.641 ns of setup slack at the
-slow corner (run record Release 2.0: whole sign-off of the static drop closure).
+against ``clk``, and the macro's shift mode has 7.490 ns of setup slack at the
+slow corner (run record Release 3.0: three mends of the function and a new layout).
 The SRAMs are in no chain and are held idle while ``scan_en`` is 1, and
 clock gates take ``scan_en`` on their test enable. The shift
 constraints of the hand-off hold these settings.
@@ -283,28 +279,10 @@ and orientation, the reset region of the function flip-flop nearest the
 group, and whether the cell is free or used. An ECO cuts a spare input from
 its tie net and joins it to the function's net on the metal layers alone.
 
-Release 2.1 uses eight cells of group ``spare_12_6`` (the ``mux2``, both
-``nand2``, both ``inv``, the ``o21ai``, the ``a21oi`` and the flip-flop) for
-``PPS_SEEN``, and its tie-high cell, which has lost all its loads, keeps its
-net without one. The group's two ``nor2`` cells, its ``buf_4`` and its
-tie-low cells stay tied as before. The hand-off's
-``addax_mep_used_spares.csv`` lists the used cells with their function. Of
-the 114 groups, 113 are whole:
-
-=========================== ======= ============ ==========
-region of the nearest flop  groups  whole groups free cells
-=========================== ======= ============ ==========
-``control``                 38      38           532
-``lanes_high``              37      37           518
-``lanes_low``               26      26           364
-``ring``                    11      10           145
-``profile``                 2       2            28
-all                         114     113          1,587
-=========================== ======= ============ ==========
-
-The regions are those of the core reset's distribution registers, from the
-spare list of the release's layout (``make eco-handoff``). The groups in
-the margins and the spine count with the region of the nearest register.
+Release 2.1 uses eight cells of group ``spare_12_6`` for ``PPS_SEEN``, and
+its hand-off's ``addax_mep_used_spares.csv`` lists them with their
+function. Release 3.0 is laid out anew and uses none: all 114 groups are
+whole.
 
 Hand-off views
 --------------
@@ -315,9 +293,9 @@ manifest (``manifest.json``, and ``manifest.txt`` to read). The manifest
 gives the commit, each file with its size and SHA-256 checksum, the spare
 groups and cells, and the verdict of the macro's sign-off where its report
 was run on the same layout, stream and netlist. Release 1.1's set is built
-from its own commit (74a0f8f) with ``make handoff`` there. Release 2.1's
-set is built by ``make eco-handoff`` in ``build/handoff_eco/``, from the
-ECO's layout and views, with the list of used spares and the ECO's
+from its own commit (74a0f8f) with ``make handoff`` there, and release
+2.1's by ``make eco-handoff`` at commit 35a0fcc, in ``build/handoff_eco/``,
+from the ECO's layout and views, with the list of used spares and the ECO's
 constraints in its shift view. The views
 come from the routed database, one timing session a corner, from
 constraints without the driving-cell lines.
@@ -342,16 +320,16 @@ pin list         ``addax_mep_pins.csv``, one row a pin, written from the routed 
                  origin, clock, clock edge and port budget
 spare list       ``addax_mep_spares.csv``, one row a spare cell: group, instance, master,
                  x and y of its origin, orientation, region and state (free or used)
-used spares      ``addax_mep_used_spares.csv``, from release 2.1, one row a spare cell
+used spares      ``addax_mep_used_spares.csv``, release 2.1 alone, one row a spare cell
                  that the ECO uses: instance, master and function
 ================ ===================================================================
 
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and
 fails beyond the 50 ps that a model may stray at each port. The worst port
-is 13 ps off, at ``chain_in_data[12]`` setup at the slow corner. The pair's
-flat timing agrees with its timing through the models within 21 ps in every
-group of paths, the reset inputs included (run record Release 2.0: whole sign-off of the static drop closure). The pair level closes
+is 21 ps off, at ``chain_in_data[25]`` setup at the slow corner. The pair's
+flat timing agrees with its timing through the models within 23 ps in every
+group of paths, the reset inputs included (run record Release 3.0: three mends of the function and a new layout). The pair level closes
 timing from these models.
 
 The models leave out the following.

@@ -2,8 +2,51 @@ Addax-MEP release notes
 =======================
 
 Each release of ``addax_mep`` is a commit, signed off by the whole sign-off
-on a fresh clone of that commit. Releases 1.0 and 1.1 stay buildable from
-their commits, and the head builds release 2.0 and, from it, release 2.1.
+on a fresh clone of that commit. Earlier releases stay buildable from their
+commits, and the head builds release 3.0.
+
+Release 3.0
+-----------
+
+Release 3.0 of ``addax_mep`` mends three faults of the function, each in the
+specification, the reference model and the RTL, and is laid out anew from
+synthesis on. Software sees these changes:
+
+* The field sync reference is the PN511 and PN63 of ATSC A/53 Part 2
+  (Addax-MEP specification, Reference). Field sync segments now add the
+  field's strongest correlation, where they added noise before, so every
+  field's profile and echoes change.
+* A field starts every track afresh after a predecessor that closed without
+  a correlated segment or that reached segment 470 past a missing field
+  sync, as after an ignored field sync (Tracker). Before, such a field was
+  paired across two field periods and reported twice the Doppler.
+* The fractional delay is the candidate from -8 to 8 whose kernel leaves
+  the smallest residue at the peak's two neighbours (Pursuit, step 3). A
+  path between two lags is placed within a sixteenth, where the parabola
+  erred by up to 5/16, and no phantom echo is left beside it.
+* ``STATUS`` bit 3, ``PPS_SEEN``, of release 2.1 is an ordinary register in
+  the RTL and in a scan chain; the used spare cells of release 2.1 are
+  whole spare groups again, 114 in all.
+* A pursuit round takes 632 cycles over the whole window against 605, and a
+  pursuit of 32 echoes 20,227 cycles against 19,411 (run record Release
+  3.0: three mends of the function and a new layout).
+* The macro's outline follows its cell area, as in every base release:
+  2,004.00 x 2,805.60 um against 2,013.60 x 2,819.04 um, so a chip's row of
+  copies takes the new pitch (Addax-MEP integration, Placement).
+
+Release 3.0 is not yet released. Its macro passed the whole run on a fresh
+clone of 4c1282c, and its pair was judged on db148e4, whose macro inputs
+are the same (run record Release 3.0: three mends of the function and a
+new layout):
+
+* The macro: SIGNOFF PASS, 29 passed. Setup +0.528 ns, hold +0.066 ns,
+  shift setup +7.490 ns, static drop 0.06%, 105.9 mW, clock insertion
+  2.275 ns and skew 0.573 ns, Liberty within 21 ps.
+* The pair: SIGNOFF OPEN on its two ``tool:`` port-budget items alone (28
+  passed), setup +0.800 ns, hold +0.164 ns; flat timing within 23 ps.
+* Open: the density configuration, whose run was ended by the machine's
+  memory limit; a whole run on one commit and the release bars.
+
 
 Release 2.1
 -----------

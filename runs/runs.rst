@@ -73,6 +73,9 @@ release 2.1 (35a0fcc), ECO, fresh clone      57      signoff  +0.712   0       +
 release 2.1 (35a0fcc), ECO density           57      signoff  +0.712   0       +0.094   0     TM2.c  signoff_release_2_1
 release 2.1 (35a0fcc), pair                  57      signoff  +0.927   0       +0.169   0     0      signoff_release_2_1
 release 2.1 (35a0fcc), ECO, release bars     57      signoff  +0.712   0       +0.094   0     0      signoff_release_2_1
+3.0 layout trial, working tree               57      route    +0.55 r  0       +0.08 r  0     n/a    release_3_0
+release 3.0 (4c1282c), macro, fresh clone    57      signoff  +0.528   0       +0.066   0     0      release_3_0
+release 3.0 (db148e4), pair                  57      signoff  +0.800   0       +0.164   0     0      release_3_0
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.

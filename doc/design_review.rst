@@ -493,8 +493,8 @@ changes the pursuit's data path beyond what spare cells hold.
        configurations stay in the tree for release 2.1 and leave the build,
        the bench and CI, and the pair is built on the new macro.
      - CI, ``+test=pps``, the pair's bench
-     - passes in CI on db148e4 (9 of 9); the whole sign-off on one commit
-       is still to run
+     - passes in CI on db148e4 (9 of 9) and in the whole sign-off on a
+       fresh clone of e734a43
    * - Review 28, the ``full_scale`` case no longer drives the subtraction
        to the 32-bit limit. With the residue estimate the peak at lag 59
        takes fraction 0, and the largest value that a subtraction leaves is

@@ -34,18 +34,24 @@ synthesis on. Software sees these changes:
   2,004.00 x 2,805.60 um against 2,013.60 x 2,819.04 um, so a chip's row of
   copies takes the new pitch (Addax-MEP integration, Placement).
 
-Release 3.0 is not yet released. Its macro passed the whole run on a fresh
-clone of 4c1282c, and its pair was judged on db148e4, whose macro inputs
-are the same (run record Release 3.0: three mends of the function and a
-new layout):
+Release 3.0 is commit e734a43. Its figures come from one whole ``make -k
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, with
+``make handoff`` and the release bars run there after it (run record
+Release 3.0: whole sign-off on a fresh clone).
 
-* The macro: SIGNOFF PASS, 29 passed. Setup +0.528 ns, hold +0.066 ns,
-  shift setup +7.490 ns, static drop 0.06%, 105.9 mW, clock insertion
-  2.275 ns and skew 0.573 ns, Liberty within 21 ps.
-* The pair: SIGNOFF OPEN on its two ``tool:`` port-budget items alone (28
-  passed), setup +0.800 ns, hold +0.164 ns; flat timing within 23 ps.
-* Open: the density configuration, whose run was ended by the machine's
-  memory limit; a whole run on one commit and the release bars.
+* Signed off: the macro, SIGNOFF PASS, 29 passed, and SIGNOFF PASS at the
+  release bars (30 passed, record 17 of 17). Setup +0.528 ns, hold +0.066 ns, shift setup
+  +7.490 ns, static drop 0.06%, 105.9 mW, clock insertion 2.275 ns and
+  skew 0.573 ns, Liberty within 21 ps.
+* The project's own checks pass on the macro, ``make faults`` and ``make
+  pps-runs`` included: 114 whole spare groups, eight chains of 2,295 to
+  2,296 flip-flops, 4 reset buffers in series.
+* Open: the density configuration, SIGNOFF OPEN on TM2.c alone (28
+  passed), the chip's TopMetal2; Activ 38.64%.
+* Open: the pair, SIGNOFF OPEN on its two ``tool:`` port-budget items
+  alone (28 passed), setup +0.800 ns, hold +0.164 ns; ``make
+  pair-flat-timing`` within 23 ps.
+* The hand-off (``make handoff``) holds 16 files, as in release 2.0.
 
 
 Release 2.1

@@ -76,6 +76,10 @@ release 2.1 (35a0fcc), ECO, release bars     57      signoff  +0.712   0       +
 3.0 layout trial, working tree               57      route    +0.55 r  0       +0.08 r  0     n/a    release_3_0
 release 3.0 (4c1282c), macro, fresh clone    57      signoff  +0.528   0       +0.066   0     0      release_3_0
 release 3.0 (db148e4), pair                  57      signoff  +0.800   0       +0.164   0     0      release_3_0
+release 3.0 (e734a43), macro, fresh clone    57      signoff  +0.528   0       +0.066   0     0      signoff_release_3_0
+release 3.0 (e734a43), density               57      signoff  +0.528   0       +0.066   0     TM2.c  signoff_release_3_0
+release 3.0 (e734a43), pair                  57      signoff  +0.800   0       +0.164   0     0      signoff_release_3_0
+release 3.0 (e734a43), macro, release bars   57      signoff  +0.528   0       +0.066   0     0      signoff_release_3_0
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -94,4 +98,9 @@ the rows of release 2.1's ECO configuration from its whole run of the record
 name. The whole run of the record ``signoff_release_2_1`` wrote them all
 again without a change, added the rows of the ECO's density configuration,
 and wrote the pair's rows from the pair on the ECO's copies (setup +0.927
-ns). The record check compares later runs with it.
+ns). Release 3.0's whole run on 4c1282c wrote the macro's rows anew and
+the pair's on db148e4, and its whole run on e734a43 (record
+``signoff_release_3_0``) wrote them again without a change and wrote the
+density configuration's rows, which until then held release 2.0's. The
+rows of release 2.1's ECO configurations stay as that release wrote them.
+The record check compares later runs with it.

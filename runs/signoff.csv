@@ -16,19 +16,19 @@ addax_mep,timed_endpoints,76975
 addax_mep,wire_length_um,6.57244e+06
 addax_mep_density,bench_passthrough_cycles,3
 addax_mep_density,bench_segment_cycles,7488
-addax_mep_density,cell_area_um2,2.12839e+06
-addax_mep_density,core_area_um2,5.4749e+06
-addax_mep_density,die_area_um2,5.67642e+06
-addax_mep_density,excepted_endpoints,681
+addax_mep_density,cell_area_um2,2.09302e+06
+addax_mep_density,core_area_um2,5.41858e+06
+addax_mep_density,die_area_um2,5.62242e+06
+addax_mep_density,excepted_endpoints,688
 addax_mep_density,exceptions,12
-addax_mep_density,hold_slack_ns,0.093952
+addax_mep_density,hold_slack_ns,0.066155
 addax_mep_density,max_delays_ns,8
 addax_mep_density,period_ns,8
-addax_mep_density,power_mw,106.4
-addax_mep_density,setup_slack_ns,0.711942
-addax_mep_density,synth_cells,97782
-addax_mep_density,timed_endpoints,77993
-addax_mep_density,wire_length_um,6.68191e+06
+addax_mep_density,power_mw,105.86
+addax_mep_density,setup_slack_ns,0.528107
+addax_mep_density,synth_cells,95619
+addax_mep_density,timed_endpoints,76975
+addax_mep_density,wire_length_um,6.57244e+06
 addax_mep_eco,bench_passthrough_cycles,3
 addax_mep_eco,bench_segment_cycles,7488
 addax_mep_eco,cell_area_um2,2.12839e+06

@@ -131,3 +131,10 @@ of ``runs/signoff.csv`` and passed its 17 items::
 
 Its figures are the whole run's: setup +0.528 ns, hold +0.066 ns,
 105.86 mW.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of a9a2d7e, which adds this record and
+the documents of release 3.0 to e734a43, with an empty ``HOME`` and
+nothing beside it: ``ci: 9 passed, 0 failed`` in 2,963 s.

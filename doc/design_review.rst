@@ -468,7 +468,8 @@ changes the pursuit's data path beyond what spare cells hold.
      - medium
      - A field also starts every track afresh after a predecessor that
        closed without a correlated segment or reached segment 470
-       (Tracker), in the scheduler and the model.
+       (Tracker), in the scheduler and the model. Release 3.1 counts the
+       bound in words (row 29).
      - ``make faults`` (``fault_skip`` at 57 and 16 lanes,
        ``fault_missing``), model test of the rule
      - passes in ``make faults`` and the model tests
@@ -505,3 +506,38 @@ changes the pursuit's data path beyond what spare cells hold.
        estimate is still to be found.
      - the model's subtraction test
      - open
+
+Release 3.1 review
+------------------
+
+One fault of the function was found after release 3.0 was laid out, in the
+specification, the model and the RTL alike, and is mended in all three. The
+mend adds a 24-bit register and a subtractor to the scheduler, where a
+metal-only change would need 24 of the 114 spare flip-flops from groups
+spread over the core, so the layout is built anew from synthesis on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 22 8
+
+   * - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Review 29, a field period without any sync word. The follow rule
+       counts segment syncs, so a field period in which the field sync and
+       every segment sync are missing while the words go on never reaches
+       segment 470. The next field is paired across two field periods and
+       reports twice the Doppler (5,242 for 0.04 turn a field period).
+     - medium
+     - A field follows its predecessor only when its field sync word comes
+       at most 391,040 words (470 segment lengths) after the predecessor's,
+       counting every word (Tracker), in the scheduler and the model. The
+       model accepts a segment longer than 832 symbols, after a missing
+       segment sync.
+     - ``make faults`` (``fault_silent``, ``fault_bound_in``,
+       ``fault_bound_out``), model test of the rule
+     - passes in ``make faults`` and the model tests. ``fault_silent``
+       fails on release 3.0's RTL, and each bound case fails on an RTL
+       copy whose bound is one word off in its direction.

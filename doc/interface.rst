@@ -103,7 +103,9 @@ is the segment step of ``CONFIG`` (1 at 57 lanes).
    * - segment sync missing
      - The symbols that it would have started belong to no segment of their
        own. The later segments of the field take an index ``m`` one lower,
-       which changes the choice of segments only where ``K`` > 1.
+       which changes the choice of segments only where ``K`` > 1. Any number
+       of segment syncs may be missing: the words still count towards the
+       field period (field sync missing).
    * - segment sync early or late
      - Each segment is still correlated over the 832 symbols from its own
        sync word, so neighbouring segments overlap or leave symbols out.
@@ -112,8 +114,7 @@ is the segment step of ``CONFIG`` (1 at 57 lanes).
        to three wait behind the one that is correlated. A segment that finds
        the queue full is not correlated and counts as an overrun. A field
        left without a correlated segment gives no records and takes no
-       field number. The field after it, and the field after one in which
-       segment ``m`` = 470 starts, pair none of their echoes.
+       field number. The field after it pairs none of its echoes.
    * - field sync late
      - Segments with ``m + K`` above 313 are not correlated. The field
        closes at the late field sync.
@@ -121,10 +122,12 @@ is the segment step of ``CONFIG`` (1 at 57 lanes).
      - The current field runs on into the next. Its segments past ``m`` =
        313 - ``K`` are not correlated, and it closes at the following field
        sync, so the field without its sync gives no records. A field
-       follows its predecessor only while segment ``m`` = 470 of the
-       predecessor has not started (Addax-MEP specification, section
-       Tracker), so the field after the missing sync pairs none of its
-       echoes.
+       follows its predecessor only when its own field sync word comes at
+       most 391,040 words (470 segment lengths) after the predecessor's,
+       counting every word whether or not it carries a sync (Addax-MEP
+       specification, section Tracker), so the field after the missing
+       sync pairs none of its echoes, also when the segment syncs of the
+       field period went missing with it.
    * - field sync early
      - The current field closes with the segments that it has. The new field
        starts if the other profile bank is free.

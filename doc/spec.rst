@@ -311,14 +311,17 @@ is paired with the predecessor's tracks as above, unless one of these
 happened after the predecessor's field sync was accepted:
 
 * a field sync was ignored (section Profile);
-* segment ``m`` = 470 of the predecessor started;
+* the field's own field sync word came more than 391,040 words (470
+  segment lengths) after the predecessor's;
 * the predecessor closed without a correlated segment.
 
 A field that does not follow its predecessor starts with an empty
 previous-field table, so every echo starts a track, because a phase step
 across more than one field would read as a multiple of the Doppler. The
-bound of 470 segments, one and a half field lengths, lies between a late
-field sync and a missing one (626 segments). The tracker skips a field that
+bound counts every word of the stream, whether or not it carries a segment
+or field sync, so a field period that lost all its sync words counts as a
+field period. The bound of 391,040 words, one and a half field lengths,
+lies between a late field sync and a missing one (520,832 words). The tracker skips a field that
 gives no pursuit, which takes no field number, no history slot and no record.
 
 Doppler is the phase advance per field. With a field of 24.2 ms a step of at

@@ -13,7 +13,7 @@ SEGMENT_SYMBOLS = 832
 LAGS = 512
 LAG_OFFSET = 43
 FIELD_SEGMENTS = 313
-FOLLOW_SEGMENTS = 470
+FOLLOW_WORDS = 470 * 832
 CYCLES_PER_SEGMENT = 9660
 ECHOES_PER_FIELD = 32
 HISTORY_SLOTS = 32
@@ -192,21 +192,26 @@ class Field:
     odd: bool
     segment_starts: list
     correlated_segments: list
+    end: int = 0
     profile_i: np.ndarray = None
     profile_q: np.ndarray = None
 
 
 def split_fields(stream):
-    """Fields closed by a later field sync, with their segment starts."""
+    """Fields closed by a later field sync, with their segment starts and end.
+
+    A segment longer than 832 symbols follows a missing segment sync; a shorter
+    one needs cycle timing, which the model does not have.
+    """
     seg_starts = np.flatnonzero(stream.seg_sync).tolist()
     field_starts = [s for s in seg_starts if stream.field_sync[s]]
     fields = []
     for index, (start, end) in enumerate(zip(field_starts, field_starts[1:])):
         segments = [s for s in seg_starts if start <= s < end]
         for first, second in zip(segments, segments[1:] + [end]):
-            if second - first != SEGMENT_SYMBOLS:
+            if second - first < SEGMENT_SYMBOLS:
                 raise ModelError(f"segment at {first} is {second - first} symbols long")
-        fields.append(Field(index, start, bool(stream.field_odd[start]), segments, []))
+        fields.append(Field(index, start, bool(stream.field_odd[start]), segments, [], end))
     return fields
 
 
@@ -531,8 +536,9 @@ def track_fields(fields, config):
         for item in tracked:
             records.extend(record_beats(item))
 
-        # a field that reaches segment 470 is taken to have lost a field sync
-        follows = len(field.segment_starts) <= FOLLOW_SEGMENTS
+        # a field sync more than 470 segment lengths after this one, counted in
+        # words whether or not they carry a sync, is taken to follow a lost one
+        follows = field.end - field.start <= FOLLOW_WORDS
     return Result(pursued, all_echoes, all_tracked, records, tracker.history)
 
 

@@ -202,6 +202,54 @@ def missing_stream(case):
     return stream, [RECORDS, FRESH_TRACKS, NO_RECORDS]
 
 
+# A field period without any sync word, whose words still count towards the
+# bound after which a field no longer follows A. Its first 1,400 words are
+# slow, as in missing_stream, so that capture does not overrun A's last passes.
+def silent_stream(case):
+    stream = Stream(case.seed)
+    stream.data(60, 10, 0)
+    stream.field_sync_segment(10, 0, False)
+    for m in range(1, model.FIELD_SEGMENTS):
+        stream.data_segment(10, 0)
+
+    # one field period of plain data words
+    start = len(stream.gaps)
+    stream.data(model.FIELD_SEGMENTS * model.SEGMENT_SYMBOLS, 1, 1)
+    for n in range(start, start + 1400):
+        stream.gaps[n] = 10
+
+    stream.field_sync_segment(10, 2, False)
+    for m in range(1, 3):
+        stream.data_segment(10, 2)
+    stream.field_sync_segment(10, 3, True, length=1400)
+    return stream, [RECORDS, FRESH_TRACKS, NO_RECORDS]
+
+
+# Field C's field sync comes exactly at the bound after A's (extra 0) or one
+# word past it (extra 1), with the words between carrying no sync. They keep
+# A's field period, because A's last segment reads up to 468 of them at its
+# upper lags.
+def bound_stream(case, extra):
+    stream = Stream(case.seed)
+    stream.data(60, 10, 0)
+    stream.field_sync_segment(10, 0, False)
+    for m in range(1, model.FIELD_SEGMENTS):
+        stream.data_segment(10, 0)
+
+    # plain data words up to the bound
+    start = len(stream.gaps)
+    count = model.FOLLOW_WORDS - model.FIELD_SEGMENTS * model.SEGMENT_SYMBOLS + extra
+    stream.data(count, 1, 0)
+    for n in range(start, start + 1400):
+        stream.gaps[n] = 10
+
+    stream.field_sync_segment(10, 1, True)
+    for m in range(1, 3):
+        stream.data_segment(10, 1)
+    stream.field_sync_segment(10, 2, False, length=1400)
+    return stream, [RECORDS, FRESH_TRACKS if extra else RECORDS, NO_RECORDS]
+
+
 def offgrid_stream(case, rate, step):
     stream = Stream(case.seed)
     stream.data(int(stream.rng.integers(43, 83)), rate, 0)
@@ -252,6 +300,12 @@ CASES = [
      lambda case: skip_stream(case, 3, 160_000, (16, 18))),
     (FaultCase("fault_missing", 57, 23, MISSING_PATHS, threshold=35_000_000_000_000),
      missing_stream),
+    (FaultCase("fault_silent", 57, 26, MISSING_PATHS, threshold=35_000_000_000_000),
+     silent_stream),
+    (FaultCase("fault_bound_in", 57, 27, MISSING_PATHS, threshold=35_000_000_000_000),
+     lambda case: bound_stream(case, 0)),
+    (FaultCase("fault_bound_out", 57, 28, MISSING_PATHS, threshold=35_000_000_000_000),
+     lambda case: bound_stream(case, 1)),
     (FaultCase("fault_offgrid", 57, 24, OFFGRID_PATHS, threshold=0, target=326),
      lambda case: offgrid_stream(case, (11, 13), 1)),
     (FaultCase("fault_offgrid_l16", 16, 24, OFFGRID_PATHS, threshold=0, target=326),

@@ -53,8 +53,8 @@ module mep_scheduler #(
   localparam int STEP            = (SYMBOLS * PASSES + CYCLES - 1) / CYCLES;
   localparam int QUEUE           = 4;
 
-  // a field that reaches this segment has lost its successor's field sync
-  localparam int SYNC_LOST       = 470;
+  // a successor whose field sync comes later than this many words has lost one
+  localparam int SYNC_LOST_WORDS = 470 * SYMBOLS;
 
   typedef enum logic [1:0] {
     FREE,
@@ -70,6 +70,9 @@ module mep_scheduler #(
   logic [8:0] segment_index;
   logic [1:0] phase;
   logic       fresh_tracks;
+  logic [23:0] field_symbol;
+  logic [23:0] field_words;
+  logic        sync_lost;
 
   // per profile bank
   bank_state_t [1:0] bank_state;
@@ -124,6 +127,10 @@ module mep_scheduler #(
   assign queue_drop      = enqueue && queue_full;
   assign push            = enqueue && !queue_full;
 
+  // words since the open field's sync, counted whether or not they carry a sync
+  assign field_words     = cap_symbol - field_symbol;
+  assign sync_lost       = open_valid && (field_words > 24'(SYNC_LOST_WORDS));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_valid    <= 1'b0;
@@ -132,6 +139,7 @@ module mep_scheduler #(
       segment_index <= '0;
       phase         <= '0;
       fresh_tracks  <= 1'b0;
+      field_symbol  <= '0;
     end else if (accept) begin
       open_valid    <= 1'b1;
       open_bank     <= target_bank;
@@ -139,13 +147,16 @@ module mep_scheduler #(
       segment_index <= '0;
       phase         <= '0;
       fresh_tracks  <= 1'b0;
+      field_symbol  <= cap_symbol;
     end else if (drop) begin
       skipping      <= 1'b1;
       fresh_tracks  <= 1'b1;
-    end else if (cap_seg_start) begin
-      segment_index <= following_index;
-      phase         <= following_phase;
-      if (following_index >= 9'(SYNC_LOST)) begin
+    end else begin
+      if (cap_seg_start) begin
+        segment_index <= following_index;
+        phase         <= following_phase;
+      end
+      if (sync_lost) begin
         fresh_tracks <= 1'b1;
       end
     end
@@ -221,7 +232,7 @@ module mep_scheduler #(
         if (accept && target_bank == 1'(b)) begin
           bank_state[b]      <= OPEN;
           bank_overrun[b]    <= 1'b0;
-          bank_contiguous[b] <= ~fresh_tracks;
+          bank_contiguous[b] <= ~(fresh_tracks || sync_lost);
           bank_seconds[b]    <= stamp_seconds;
           bank_cycles[b]     <= stamp_cycles;
           bank_time_valid[b] <= stamp_time_valid;

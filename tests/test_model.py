@@ -278,8 +278,12 @@ def test_skipped_field_empties_tracks():
     assert (item.track, item.paired) == (1, False)
 
 
-def single_path_words(field_segments, turns_per_field=0.05, gain=100.0):
-    """Noise-free stream of one path at delay 0 whose phase advances from field to field."""
+def single_path_words(field_segments, turns_per_field=0.05, gain=100.0, tails=None):
+    """Noise-free stream of one path at delay 0 whose phase advances from field to field.
+
+    tails maps a field index to a count of words without any sync after its segments.
+    """
+    tails = tails or {}
     generator = random.Random(9)
     levels = [-7, -5, -3, -1, 1, 3, 5, 7]
     words = []
@@ -303,16 +307,31 @@ def single_path_words(field_segments, turns_per_field=0.05, gain=100.0):
             if index == len(field_segments):
                 segment = segment[:540]
             append(segment, (True, m == 0, odd), index * turns_per_field)
+        if tails.get(index):
+            append([generator.choice(levels) for _ in range(tails[index])],
+                   (False, False, odd), index * turns_per_field)
     return words
 
 
 def test_field_after_a_lost_field_sync_or_no_pursuit_starts_afresh(monkeypatch):
     config = model.Config(threshold=10 ** 12, track_gate=16, lanes=64)
 
-    # a field that reaches segment 470 has lost a field sync
+    # a field sync 470 segments after its predecessor's follows it, and one more does not
     for segments, follows in ((470, True), (471, False)):
         result = model.run(single_path_words([2, segments, 2]), config)
         assert [len(field.segment_starts) for field in result.fields] == [2, segments, 2]
+        last = result.tracked[2]
+        assert last and last[0].echo.delay16 == 0
+        assert last[0].paired == follows
+        if not follows:
+            assert all(not item.paired and item.doppler == 0 for item in last)
+
+    # the bound counts words, so a field period without any sync word counts too
+    for tail, follows in ((model.FOLLOW_WORDS - 2 * 832, True),
+                          (model.FOLLOW_WORDS - 2 * 832 + 1, False)):
+        result = model.run(single_path_words([2, 2, 2], tails={1: tail}), config)
+        assert [len(field.segment_starts) for field in result.fields] == [2, 2, 2]
+        assert result.fields[1].end - result.fields[1].start == 2 * 832 + tail
         last = result.tracked[2]
         assert last and last[0].echo.delay16 == 0
         assert last[0].paired == follows

@@ -55,6 +55,9 @@ run_case fault_skip_l16 16
 run_case fault_offgrid 57
 run_case fault_offgrid_l16 16
 run_case fault_missing 57
+run_case fault_silent 57
+run_case fault_bound_in 57
+run_case fault_bound_out 57
 run_case fault_tracks 57
 
 exit $status

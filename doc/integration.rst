@@ -11,9 +11,10 @@ Addax-MEP interface. Figures below name the run record that holds them.
 Placement
 ---------
 
-The macro of release 3.0 measures 2,004.00 x 2,805.60 um, since the outline
-follows the cell area (run record Release 3.0: three mends of the function
-and a new layout); releases 2.0 and 2.1 measure 2,013.60 x 2,819.04 um.
+The macro of releases 3.0 and 3.1 measures 2,004.00 x 2,805.60 um, since the
+outline follows the cell area (run record Release 3.0: three mends of the
+function and a new layout); releases 2.0 and 2.1 measure 2,013.60 x
+2,819.04 um.
 Every copy is placed R0, at a pitch equal to the macro width, so that the
 east edge of one copy meets the west edge of the next and the row of four
 measures 8,016.00 x 2,805.60 um. The chain and timebase pins lie on Metal3 in
@@ -58,8 +59,8 @@ pair's grid does with 6 um straps at a 60 um pitch.
 Static IR drop adds across the levels, so the 3% per rail allowed at the
 macro's cells is shared out. The macro holds 2.0% per rail, and the chip's
 grid down to the TopMetal1 pins must hold 1.0%. The macro's sign-off found
-0.06% (0.703 mV) at 105.9 mW (run record Release 3.0: three mends of the function and a new layout), and the pair's 0.02% with both copies
-drawing 212.0 mW.
+0.07% (0.781 mV) at 106.3 mW (run record Release 3.1: whole sign-off on a fresh clone), and the pair's 0.02% with both copies
+drawing 212.8 mW.
 
 Clock
 -----
@@ -67,9 +68,9 @@ Clock
 ``clk`` enters on Metal2 at the centre of the north edge and runs down the
 spine to a tree that reaches every register and the sixteen SRAM clock pins.
 ``axi_clk`` enters on the north edge within the spine. At the slow corner the
-insertion delay of ``clk`` is 2.275 ns against a limit of 3.0 ns, and the
-skew 0.573 ns against 0.6 ns, the SRAM clock pins included, which are the
-earliest sinks: they are built 0.35 ns ahead of the registers (run record Release 3.0: three mends of the function and a new layout,
+insertion delay of ``clk`` is 2.007 ns against a limit of 3.0 ns, and the
+skew 0.560 ns against 0.6 ns, the SRAM clock pins included, which are the
+earliest sinks: they are built 0.35 ns ahead of the registers (run record Release 3.1: whole sign-off on a fresh clone,
 clock tree check).
 
 A Liberty model states the earliest and the latest register of each clock,
@@ -80,8 +81,8 @@ The views therefore write that mean beside each model, in
 clock, with the clock's name and its mean arrival in ns from the clock pin.
 Two more lines, after a second comment line, give for each clock the early
 arrival that a reset input's arc in the model takes off its recovery check,
-which is that of the synchronizer that binds the arc (``reset clk 1.9908``
-against a mean of 2.1663 ns at slow in release 3.0). The mean is taken with a 0.06 ns
+which is that of the synchronizer that binds the arc (``reset clk 1.6460``
+against a mean of 1.8541 ns at slow in release 3.1). The mean is taken with a 0.06 ns
 transition at the clock pins, the
 transition that the pair's tree gives them (0.053 to 0.056 ns, run record
 Bank clock buffers, slew repair at global route, pair wires and mean
@@ -210,9 +211,9 @@ Scan
 ----
 
 Each copy has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-of 2,295 and 2,296 flip-flops, 18,362 in all, the eight distribution
+of 2,298 and 2,299 flip-flops, 18,386 in all, the eight distribution
 registers of the core reset and the ``PPS_SEEN`` register among them
-(run record Release 3.0: three mends of the function and a new layout). The chains are stitched by location inside the
+(run record Release 3.1: whole sign-off on a fresh clone). The chains are stitched by location inside the
 macro. A chain stays in one clock domain or changes domain only through a
 lockup latch, and no chain ends on the first stage of a synchronizer. The
 114 spare flip-flops are in no chain.
@@ -224,8 +225,8 @@ register is an ordinary flip-flop of the register block in a scan chain.
 In shift ``clk`` and ``axi_clk`` run in phase at 20 ns (50 MHz), with
 ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``axi_rst_n`` held at 1.
 ``scan_in`` and ``scan_out`` then have the 8.0 ns budgets of the table above
-against ``clk``, and the macro's shift mode has 7.490 ns of setup slack at the
-slow corner (run record Release 3.0: three mends of the function and a new layout).
+against ``clk``, and the macro's shift mode has 7.297 ns of setup slack at the
+slow corner (run record Release 3.1: whole sign-off on a fresh clone).
 The SRAMs are in no chain and are held idle while ``scan_en`` is 1, and
 clock gates take ``scan_en`` on their test enable. The shift
 constraints of the hand-off hold these settings.
@@ -281,8 +282,8 @@ its tie net and joins it to the function's net on the metal layers alone.
 
 Release 2.1 uses eight cells of group ``spare_12_6`` for ``PPS_SEEN``, and
 its hand-off's ``addax_mep_used_spares.csv`` lists them with their
-function. Release 3.0 is laid out anew and uses none: all 114 groups are
-whole.
+function. Releases 3.0 and 3.1 are laid out anew and use none: all 114
+groups are whole.
 
 Hand-off views
 --------------
@@ -327,9 +328,9 @@ used spares      ``addax_mep_used_spares.csv``, release 2.1 alone, one row a spa
 ``make check-liberty`` compares every port's arcs of each model with the
 routed macro's own analysis under the specification's driver and load, and
 fails beyond the 50 ps that a model may stray at each port. The worst port
-is 21 ps off, at ``chain_in_data[25]`` setup at the slow corner. The pair's
-flat timing agrees with its timing through the models within 23 ps in every
-group of paths, the reset inputs included (run record Release 3.0: three mends of the function and a new layout). The pair level closes
+is 26 ps off, at ``chain_in_data[13]`` setup at the slow corner. The pair's
+flat timing agrees with its timing through the models within 26 ps in every
+group of paths, the reset inputs included (run record Release 3.1: whole sign-off on a fresh clone). The pair level closes
 timing from these models.
 
 The models leave out the following.

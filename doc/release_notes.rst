@@ -3,7 +3,46 @@ Addax-MEP release notes
 
 Each release of ``addax_mep`` is a commit, signed off by the whole sign-off
 on a fresh clone of that commit. Earlier releases stay buildable from their
-commits, and the head builds release 3.0.
+commits, and the head builds release 3.1.
+
+Release 3.1
+-----------
+
+Release 3.1 of ``addax_mep`` mends the rule by which a field follows its
+predecessor, in the specification, the reference model and the RTL, and is
+laid out anew from synthesis on. Software sees this change:
+
+* A field follows its predecessor only when its field sync word comes at
+  most 391,040 words (470 segment lengths) after the predecessor's,
+  counting every word whether or not it carries a sync (Tracker). Release
+  3.0 counted segment syncs, so after a field period that lost its field
+  sync and all its segment syncs the next field was paired across two
+  field periods and reported twice the Doppler. A field after segment
+  syncs that come faster than the nominal 832 words now follows its
+  predecessor while its field sync keeps within the bound.
+
+Nothing else changes at the ports, in the registers or in the records. The
+scheduler gains a 24-bit register and a subtractor, and synthesis gives 66
+cells more than for release 3.0. The macro keeps release 3.0's outline,
+pins and macro places.
+
+Release 3.1 is commit 3d739a9. Its figures come from one whole ``make -k
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone of that commit, with
+``make handoff`` and the release bars run there after it (run record
+Release 3.1: whole sign-off on a fresh clone).
+
+* Signed off: the macro, SIGNOFF PASS, 29 passed, and SIGNOFF PASS at the
+  release bars (30 passed, record 17 of 17). Setup +0.649 ns, hold +0.100 ns, shift
+  setup +7.297 ns, static drop 0.07%, 106.3 mW, clock insertion
+  2.007 ns and skew 0.560 ns, Liberty within 26 ps.
+* The project's own checks pass on the macro, ``make faults`` (eleven
+  cases) and ``make pps-runs`` included.
+* Open: the density configuration, SIGNOFF OPEN on TM2.c alone (28
+  passed), the chip's TopMetal2; Activ 38.60%.
+* Open: the pair, SIGNOFF OPEN on its two ``tool:`` port-budget items
+  alone (28 passed), setup +0.852 ns, hold +0.163 ns;
+  ``make pair-flat-timing`` within 26 ps.
+* The hand-off (``make handoff``) holds 16 files, as in release 3.0.
 
 Release 3.0
 -----------

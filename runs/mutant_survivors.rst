@@ -241,7 +241,7 @@ threads=2 wall=900``.
 ========================== ================== =============================================== ========= ==== ====== =============
 mutant                     draw               scope                                           result    exit time   standing
 ========================== ================== =============================================== ========= ==== ====== =============
-``mep_tracker`` 307        macro, control 106 ``addax_mep``, case ``fault_tracks``            fails     0    1 s    killed
+``mep_tracker`` 307        macro, control 106 ``addax_mep``, case ``fault_tracks``            fails     0    2 s    killed
 ``mep_pursuit`` 442        macro, whole 27    ``mep_pursuit``                                 different 1    25 s
 \                                             ``mep_pursuit``, profile model                  no answer 124  900 s
 \                                             ``mep_pursuit``, profile model, products cut    no answer 124  900 s  argument only
@@ -315,3 +315,27 @@ It starts from one power-up state, and its clock gates pass every edge. The
 gate enables of both copies are formed from ``fld_ready``, ``start_pending``
 and ``state``, which the miter holds alike, so gating would only add cycles
 in which both copies hold.
+
+Release 3.1
+-----------
+
+The whole sign-off of release 3.1's macro (run record Release 3.1: whole
+sign-off on a fresh clone) left the survivors of release 3.0, whole 27 and
+control 106, 108 and 109, and no other. Release 3.1 changes only
+``mep_scheduler``, so control 109 was proved again, with its description at
+the report's new line (151) and the observable control at line 156. The
+tracker mutant was run again against ``fault_tracks`` on release 3.1's RTL,
+in a bench built from ``apply.py``'s copy. The pursuit and lane mutants
+lie in RTL that release 3.1 leaves as it was, and were not run again.
+
+========================== ================== =============================================== ========= ==== ====== =============
+mutant                     draw               scope                                           result    exit time   standing
+========================== ================== =============================================== ========= ==== ====== =============
+``mep_scheduler`` 151      macro, control 109 ``mep_scheduler``                               equal     0    172 s  proved equal
+``mep_scheduler`` 156      none (observable)  ``mep_scheduler``                               different 1    11 s   rejected
+``mep_tracker`` 307        macro, control 106 ``addax_mep``, case ``fault_tracks``            fails     0    2 s    killed
+========================== ================== =============================================== ========= ==== ====== =============
+
+The two scheduler runs are the first two of ``make mutant-proofs`` at
+``THREADS=2``, 193 s together. The tracker mutant's record 51 failed as on
+release 3.0 (``record 51 beat 0 is 201998120, expected 200998120``).

@@ -80,6 +80,11 @@ release 3.0 (e734a43), macro, fresh clone    57      signoff  +0.528   0       +
 release 3.0 (e734a43), density               57      signoff  +0.528   0       +0.066   0     TM2.c  signoff_release_3_0
 release 3.0 (e734a43), pair                  57      signoff  +0.800   0       +0.164   0     0      signoff_release_3_0
 release 3.0 (e734a43), macro, release bars   57      signoff  +0.528   0       +0.066   0     0      signoff_release_3_0
+3.1 layout from synthesis, working tree      57      route    +0.57 r  0       +0.10 r  0     n/a    signoff_release_3_1
+release 3.1 (3d739a9), macro, fresh clone    57      signoff  +0.649   0       +0.100   0     0      signoff_release_3_1
+release 3.1 (3d739a9), density               57      signoff  +0.649   0       +0.100   0     TM2.c  signoff_release_3_1
+release 3.1 (3d739a9), pair                  57      signoff  +0.852   0       +0.163   0     0      signoff_release_3_1
+release 3.1 (3d739a9), macro, release bars   57      signoff  +0.649   0       +0.100   0     0      signoff_release_3_1
 ============================================ ======= ======== ======== ======= ======== ===== ====== ========================
 
 ``0*`` counts the router's markers; the kit's DRC deck found 264 NW.b1 markers in that run.
@@ -101,6 +106,8 @@ and wrote the pair's rows from the pair on the ECO's copies (setup +0.927
 ns). Release 3.0's whole run on 4c1282c wrote the macro's rows anew and
 the pair's on db148e4, and its whole run on e734a43 (record
 ``signoff_release_3_0``) wrote them again without a change and wrote the
-density configuration's rows, which until then held release 2.0's. The
+density configuration's rows, which until then held release 2.0's.
+Release 3.1's whole run on 3d739a9 (record ``signoff_release_3_1``) wrote
+the macro's, the density configuration's and the pair's rows anew. The
 rows of release 2.1's ECO configurations stay as that release wrote them.
 The record check compares later runs with it.

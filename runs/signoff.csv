@@ -1,34 +1,34 @@
 name,figure,value
 addax_mep,bench_passthrough_cycles,3
 addax_mep,bench_segment_cycles,7488
-addax_mep,cell_area_um2,2.09302e+06
+addax_mep,cell_area_um2,2.1036e+06
 addax_mep,core_area_um2,5.41858e+06
 addax_mep,die_area_um2,5.62242e+06
 addax_mep,excepted_endpoints,688
 addax_mep,exceptions,12
-addax_mep,hold_slack_ns,0.066155
+addax_mep,hold_slack_ns,0.100247
 addax_mep,max_delays_ns,8
 addax_mep,period_ns,8
-addax_mep,power_mw,105.86
-addax_mep,setup_slack_ns,0.528107
-addax_mep,synth_cells,95619
-addax_mep,timed_endpoints,76975
-addax_mep,wire_length_um,6.57244e+06
+addax_mep,power_mw,106.268
+addax_mep,setup_slack_ns,0.648661
+addax_mep,synth_cells,95685
+addax_mep,timed_endpoints,77095
+addax_mep,wire_length_um,6.69032e+06
 addax_mep_density,bench_passthrough_cycles,3
 addax_mep_density,bench_segment_cycles,7488
-addax_mep_density,cell_area_um2,2.09302e+06
+addax_mep_density,cell_area_um2,2.1036e+06
 addax_mep_density,core_area_um2,5.41858e+06
 addax_mep_density,die_area_um2,5.62242e+06
 addax_mep_density,excepted_endpoints,688
 addax_mep_density,exceptions,12
-addax_mep_density,hold_slack_ns,0.066155
+addax_mep_density,hold_slack_ns,0.100247
 addax_mep_density,max_delays_ns,8
 addax_mep_density,period_ns,8
-addax_mep_density,power_mw,105.86
-addax_mep_density,setup_slack_ns,0.528107
-addax_mep_density,synth_cells,95619
-addax_mep_density,timed_endpoints,76975
-addax_mep_density,wire_length_um,6.57244e+06
+addax_mep_density,power_mw,106.268
+addax_mep_density,setup_slack_ns,0.648661
+addax_mep_density,synth_cells,95685
+addax_mep_density,timed_endpoints,77095
+addax_mep_density,wire_length_um,6.69032e+06
 addax_mep_eco,bench_passthrough_cycles,3
 addax_mep_eco,bench_segment_cycles,7488
 addax_mep_eco,cell_area_um2,2.12839e+06
@@ -60,16 +60,16 @@ addax_mep_eco_density,synth_cells,97718
 addax_mep_eco_density,timed_endpoints,77996
 addax_mep_eco_density,wire_length_um,6.68354e+06
 addax_pair,bench_pair_passthrough_cycles,6
-addax_pair,cell_area_um2,6831.22
+addax_pair,cell_area_um2,6455.64
 addax_pair,core_area_um2,1.17475e+07
 addax_pair,die_area_um2,1.18008e+07
 addax_pair,excepted_endpoints,8
 addax_pair,exceptions,7
-addax_pair,hold_slack_ns,0.163837
-addax_pair,max_delays_ns,12.7786
+addax_pair,hold_slack_ns,0.162873
+addax_pair,max_delays_ns,13.103
 addax_pair,period_ns,8
-addax_pair,power_mw,212.009
-addax_pair,setup_slack_ns,0.800457
+addax_pair,power_mw,212.822
+addax_pair,setup_slack_ns,0.852094
 addax_pair,synth_cells,0
 addax_pair,timed_endpoints,828
-addax_pair,wire_length_um,27461.9
+addax_pair,wire_length_um,27369.5

@@ -161,5 +161,8 @@ Its figures are the whole run's: setup +0.649 ns, hold +0.100 ns,
 CI
 --
 
-``bash .ci/run`` had not been run on release 3.1 when this record was
-written.
+``bash .ci/run`` on a fresh clone of 8059bea, which adds this record and
+the documents of release 3.1 to 3d739a9, with an empty ``HOME`` and nothing
+beside it: ``ci: 9 passed, 0 failed`` in 2,827 s. Its longest steps were
+``make ci-function`` (1,756 s) and ``make ci-flow`` (1,464 s); ``make
+faults`` took 152 s.
